@@ -1,0 +1,108 @@
+============================
+Daisywheel-SDM Design Review
+============================
+
+The plan was reviewed against the requirements before design work, and each fault below was shown with a case that fails.
+The table keeps each case, the fix now in the Daisywheel-SDM Specification, and the bench run or run record that must show the fix.
+Cases DR14 to DR18 were found on a second reading of the plan.
+Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR1
+     - An excluded branch given a large negative metric wraps in an 11-bit modulo compare. With both predecessors at 100 and a branch metric of 3, the difference of 1,027 reads as -1,021 and a non-codeword path wins. No finite penalty works once the spread reaches 384.
+     - high
+     - Excluded branches and unreachable states are left out of the select by construction, with fewer inputs chosen from the step counter. The metric width is derived from the spread bound (1,275), which gives 12 bits.
+     - model check, ``test=mode35`` (flat and extreme cells)
+   * - DR2
+     - A 64-bit word per cell cannot hold three branch metrics and 18 low-bit maxima, so the backward pass cannot form max-log low-bit LLRs.
+     - high
+     - A 63-bit branch record of best digit, two 8-bit offsets and nine differences saturated to 15, with the argument that the clip at 7 hides any saturation.
+     - model check on at least 20,000 random cells per mode, every bench run against the model
+   * - DR3
+     - Table sets chosen by number alone. A rewrite of the loaded set is never broadcast again, the loaded-set register is trusted after reset, a write during a broadcast mixes rows, and a mode change alters a queued codeword.
+     - high
+     - A valid bit beside the loaded-set number, cleared by reset and by any write to the set. Set and mode latched at the first beat. Writes held during a broadcast. ``bvalid`` after the macro write.
+     - ``test=tables``
+   * - DR4
+     - A partial last egress beat that passes through the egress macro loses ``tlast`` and ``tkeep``, so two codewords merge.
+     - medium
+     - A flop FIFO of codeword ends beside the egress macro.
+     - ``test=backpressure`` (9-group codeword, ``tready`` low as its last beat forms)
+   * - DR5
+     - A codeword with an odd number of groups cannot be sent, since a 9-group codeword becomes 10 groups.
+     - medium
+     - ``s_axis_tkeep`` marks a one-group last beat, and the outcome of every other ``tkeep``, of index bits 7:6 and of ``tuser[3:2]`` is specified.
+     - ``test=malformed``
+   * - DR6
+     - The stall freezes the lane tables during a broadcast, so a single low ``tready`` cycle loses a row and the next codeword uses a mixed table.
+     - high
+     - The table write path is never stalled.
+     - ``test=tables`` (``tready`` toggling through a set change)
+   * - DR7
+     - The top leaves core reset two cycles before the engines, accepts a beat while the lanes are still in reset, and can lose group 0, which hangs the egress.
+     - high
+     - The top's core logic leaves reset from the last stage of the engines' reset pipeline, and the minimum reset length counts that depth.
+     - ``test=core_reset``, ``test=reset_min``
+   * - DR8
+     - With ``m_axis_tready`` held low, the stall gates stay closed through a core reset, the lane registers never see it, and old groups appear afterwards.
+     - high
+     - Both stall flops reset to 0, and every stall-driven gate enable is forced on during reset.
+     - ``test=stall_reset``
+   * - DR9
+     - A one-cycle ``clk`` event on the wrong phase is missed by ``ctrl_clk``, a ``ctrl_clk`` strobe acts twice on ``clk``, and a core reset drops a pending table write so ``bvalid`` never comes.
+     - medium
+     - Crossing requests are levels held until acknowledged, and event counters run on ``clk`` and are read through the core request.
+     - ``test=axil``, ``test=core_reset``
+   * - DR10
+     - The 393 signal nets of a 64x256 table cannot leave the 8 um strip beside it in a 41 um column, so all twelve lanes fail to route.
+     - high
+     - Tables staggered or mirrored so that each pin edge faces at least 12 um of open logic, and the floorplan proved by a global route before placement tuning.
+     - run record of the engine global route (planned)
+   * - DR11
+     - The macro Liberty is a typical view, and the kit's cells slow by 1.4 to 1.5 at SS, so a macro path closed with a 10% derate can fail by 65 to 87 ps.
+     - medium
+     - Macro outputs registered and inputs driven from flops, a 1.5 derate on macro arcs at the slow corner, and figures on the typical view marked as estimates.
+     - run record of the first engine timing at SS (planned)
+   * - DR12
+     - The lane-count rule can choose four lanes, which need a longer strip and are egress-bound at 4.0 LLRs per lane-cycle.
+     - medium
+     - Rule kept. Four lanes are taken only if the cell count calls for them, with the plan redrawn and the costs stated.
+     - run record of the first synthesis (planned), ``test=workload``
+   * - DR13
+     - A table-set change idles every lane for about 123 cycles (96 reads for 64 rows and a full drain), 73% throughput when codewords alternate sets.
+     - medium
+     - Rows stored so that one cycle reads a whole row (64-cycle broadcast), and the cost of a change stated.
+     - ``test=tables`` (prints the cost)
+   * - DR14
+     - A window write to set ``s ^ 1`` meets the broadcast of set ``s`` on the single-port macro that holds both, so either the write or a broadcast row is lost.
+     - high
+     - Every table write is held while any broadcast runs.
+     - ``test=table_race``
+   * - DR15
+     - After one backpressure event an overflow buffer may never empty, because shared reads and writes of its single port carry at most 128 bits a cycle, below the full-rate need.
+     - high
+     - While the macro holds data and the downstream side is ready, reads have priority, and new data is held off by ``s_axis_tready`` at ingress and by the stall at egress until the macro is empty.
+     - ``test=backpressure`` (throughput after backpressure)
+   * - DR16
+     - A codeword accepted before a table rewrite reaches its lookups after the first rows are rewritten and is decoded with a half-written table.
+     - high
+     - A busy bit per set in ``STATUS``, a write to a busy set waits, and software stops a set's codewords and waits for its busy bit before rewriting it.
+     - ``test=table_race``
+   * - DR17
+     - The engine boundary does not say when frozen LLR outputs stop being new data or in which cycles the ``cell_`` inputs are sampled.
+     - medium
+     - The boundary contract: ``cell_valid`` captured in every cycle with one waiting group per lane, ``llr_valid`` one pulse per cell and never in a frozen cycle, and the stall timing.
+     - ``test=backpressure``, ``test=soak`` with random stall
+   * - DR18
+     - The ECO's "x minus x/4, rounding half up" has two readings. Rounding the result gives 5 for ``x = 6``, while rounding ``x/4`` first gives ``6 - 2 = 4``.
+     - medium
+     - One integer formula, ``floor((3x + 2) / 4)``, with worked values in the specification. Confirmation from the customer is still open.
+     - bench runs of the ECO revision (planned)

@@ -1,0 +1,535 @@
+==============================
+Daisywheel-SDM Specification
+==============================
+
+Daisywheel-SDM is the soft symbol demapper of a fractional-bit NAND SSD controller.
+It takes the soft-read region index of every NAND cell from the flash channel fabric and gives 4-bit log-likelihood ratios (LLRs) to the LDPC decoder cluster.
+A cell stores 3.5 or 4.5 bits, and eight cells carry one word of 28 or 36 bits.
+The controller has one such block, sized for soft-read retries across 16 channels.
+
+The block is built in ASAP7 for a 900 MHz core clock.
+It is a top level ``demapper`` with four copies of one hardened partition ``engine``.
+It sits in a strip between the flash channel fabric to the north and the LDPC cluster to the south, and takes its control port, clocks, resets and scan on the west edge.
+Ingress is a 128-bit AXI4-Stream slave, egress a 256-bit AXI4-Stream master, and control an AXI4-Lite slave at half the core clock.
+Ports and registers are specified in the Daisywheel-SDM Interface.
+
+Code
+====
+
+Levels and digits
+-----------------
+
+A cell has 12 levels in 3.5-bit mode and 24 levels in 4.5-bit mode.
+Its level index ``L`` splits into ``k`` low bits (``k = 2`` at 3.5 bits, ``k = 3`` at 4.5 bits) and one radix-3 digit ``d``::
+
+    L = (d << k) | low        d in {0, 1, 2}, low in [0, 2^k)
+
+The low bits of each cell are bits of the word as they stand.
+The eight digits of a group (cells ``c = 0..7``) carry the word's 12 high bits ``H[11:0]``.
+
+Pair code
+---------
+
+The digits form four pairs, cells ``(2p, 2p+1)`` for ``p = 0..3``.
+A pair with first digit ``a`` and second digit ``b`` gives the value ``v = 3a + b``, and ``H[3p+2 : 3p] = v[2:0]``.
+The pair ``(2, 2)`` would give 8 and is excluded.
+
+=====  =====  =====  ========
+a      b = 0  b = 1  b = 2
+=====  =====  =====  ========
+0      0      1      2
+1      3      4      5
+2      6      7      excluded
+=====  =====  =====  ========
+
+Each pair has eight valid digit combinations, and ``v`` maps them one to one onto 0..7.
+Four independent pairs give ``8^4 = 4,096 = 2^12`` digit paths, so the paths and the 12-bit high words are in bijection.
+
+Word bits are labelled as follows.
+
+=====================  ============================
+word bit               content
+=====================  ============================
+``k*c + j``            low bit ``j`` of cell ``c``
+``8k + 3p + j``        ``H[3p+j]``, bit ``j`` of ``v`` of pair ``p``
+=====================  ============================
+
+A word has ``8k + 12`` bits, 28 at 3.5 bits and 36 at 4.5 bits.
+
+Trellis
+-------
+
+The state after step ``c`` is the digit of cell ``c``, so there are three states.
+The start state ``S`` is fixed and the end state is free.
+Every state takes the best of at most three incoming branches.
+
+=======================  ===============  ===============  ===============
+step ``c``               into state 0     into state 1     into state 2
+=======================  ===============  ===============  ===============
+0                        S                S                S
+2, 4, 6 (first digit)    0, 1, 2          0, 1, 2          0, 1, 2
+1, 3, 5, 7 (second)      0, 1, 2          0, 1, 2          0, 1
+=======================  ===============  ===============  ===============
+
+Each high bit depends on one branch only, the second-digit branch ``a -> b`` of its pair.
+The excluded branch ``2 -> 2`` and the states other than ``S`` at the start boundary are left out by construction.
+The select at such a state and step has fewer inputs, chosen from the step counter outside the loop path.
+No penalty value is ever used in their place, because a penalty wraps in a modulo compare.
+
+Metrics
+-------
+
+The level-metric table gives an 8-bit metric ``m(r, L)`` in 0..255 for each region ``r`` and level ``L``, where a larger metric means a more likely level.
+The branch metric of digit ``d`` at cell ``c`` is the best of that digit's levels::
+
+    gamma[c][d] = max over low of m(r_c, (d << k) | low)
+
+The forward and backward recursions are max-log, over valid branches only::
+
+    alpha[-1][S] = 0
+    alpha[c][d]  = gamma[c][d] + max over predecessors s of alpha[c-1][s]
+    beta[7][s]   = 0
+    beta[c-1][s] = max over successors d of (gamma[c][d] + beta[c][d])
+
+Metric width
+------------
+
+State metrics are kept modulo ``2^W`` and compared by the sign of their ``W``-bit difference, so no normalization is needed.
+The compare is correct while the true difference stays below ``2^(W-1)``.
+
+The spread of the forward metrics at one boundary is at most 510.
+After a first-digit step every state has the same predecessor maximum, so the spread is that of the branch metrics, at most 255.
+A second-digit step adds at most another 255, because state 2 sees only predecessors 0 and 1.
+The backward metrics have the same structure and the same bound.
+The widest compare is in the combiner, where a forward metric, a branch metric and a backward metric are summed, so the spread there is at most::
+
+    510 + 255 + 510 = 1,275 < 2,048 = 2^11
+
+An 11-bit metric (half range 1,024) is too narrow, so ``W = 12``.
+The same bound limits every wide LLR to ``|x| <= 1,275``, so the 12-bit difference that forms it is exact.
+
+LLRs
+----
+
+The LLR of a bit is the best path metric with the bit at 0 minus the best with the bit at 1, so a positive LLR favours 0.
+The reference is full-precision max-log over all 4,096 digit paths, with low bits maximized cell by cell.
+High-bit LLRs of pair ``p`` are formed at its second cell ``c = 2p + 1``::
+
+    P(a, b)        = alpha[c-1][a] + gamma[c][b] + beta[c][b]     for the 8 valid (a, b)
+    LLR(H[3p+j])   = max P over v with bit j = 0  -  max P over v with bit j = 1
+
+Low-bit LLRs of cell ``c`` use ``diff[d][j]``, the best metric of digit ``d`` with low bit ``j`` at 0 minus the best with it at 1::
+
+    T[d]           = max over predecessors s of alpha[c-1][s] + gamma[c][d] + beta[c][d]
+    LLR(low j)     = max over d of (T[d] + min(0, diff[d][j]))
+                   - max over d of (T[d] - max(0, diff[d][j]))
+
+Every LLR is then clipped to ``[-7, +7]`` and sent as 4-bit two's complement.
+The code ``4'b1000`` never appears.
+
+Branch record
+-------------
+
+The backward pass does not repeat the table lookup.
+The forward side stores one 63-bit record per cell in the lane's 64x64 register file, and the backward pass and the combiner work from it.
+
+=========  ========================================================
+bits       field
+=========  ========================================================
+1:0        best digit (ties go to the lowest digit)
+9:2        the lower-numbered other digit, as an offset below the best
+17:10      the higher-numbered other digit, as an offset below the best
+62:18      nine 5-bit signed fields ``diff[d][j]`` saturated to ``[-15, +15]``, field ``n = 3d + j`` at ``[18+5n +: 5]``
+63         0
+=========  ========================================================
+
+Fields with ``j >= k`` are 0.
+The offsets are exact (0..255), and the recursions work with the normalized branch metrics (best digit 0, the others minus their offset).
+This shifts every path through a cell by the same amount and leaves every LLR unchanged.
+
+Saturating ``diff`` at 15 changes no clipped LLR.
+Take ``diff[d][j] = D >= 15`` stored as 15 (the negative case is symmetric).
+Only the term ``T[d] - D`` on the bit-1 side changes, and it rises to ``T[d] - 15``.
+If that term is not the bit-1 maximum, the LLR is unchanged.
+If it is, the bit-1 maximum is ``T[d] - 15`` while the bit-0 maximum is at least ``T[d]``, so the LLR is at least 15 before and after saturation.
+A saturated field therefore matters only where the LLR magnitude is at least 15, and the clip at 7 hides it.
+The reference model's own check compares the record-based LLRs with full-precision max-log after the clip on at least 20,000 random cells in each mode, with flat and extreme cells added.
+
+LLR order and beat packing
+--------------------------
+
+Within a group, LLRs are in cell order.
+Cell ``c`` gives its ``k`` low-bit LLRs (low bit 0 first), and an odd cell ``c = 2p + 1`` then gives ``H[3p]``, ``H[3p+1]`` and ``H[3p+2]``.
+A group has ``8k + 12`` LLRs, 36 at 4.5 bits and 28 at 3.5 bits.
+
+A codeword is the groups between two ingress ``tlast`` beats, and its LLRs are numbered in group order.
+LLR ``i`` is sent in ``m_axis_tdata[4*(i mod 64) +: 4]`` of beat ``floor(i / 64)``, and every codeword starts on a new beat.
+LLR counts are always even, so the last beat ends on a whole byte.
+The framing of the last beat is given in the Daisywheel-SDM Interface, section Egress stream.
+
+Architecture
+============
+
+Levels and lanes
+----------------
+
+The engine has ``LANES`` lanes, and the top derives the lane total ``4 * LANES`` from it.
+``LANES`` is planned at 3 and may be 2 to 4.
+It is set once, after the first synthesis, to the value that brings the partition nearest 24,000 cells, so the count of 3 is to be confirmed from the first synthesis.
+Four lanes would need a fourth 41 um column in each partition, about 165 um more than the 700 um outline holds.
+They would also carry 72 LLRs a cycle at 4.5 bits against the egress's 64, which limits a lane to 4.0 LLRs a cycle, below the throughput limit.
+Four lanes therefore need a change of this plan.
+
+Each lane runs at one cell a cycle.
+Twelve lanes give 12 cells a cycle, which is 54 LLRs at 4.5 bits and 42 at 3.5 bits.
+That needs 0.75 ingress beats a cycle (16 cells a beat) and 0.84 egress beats (64 LLRs a beat) at 4.5 bits.
+The sustained 4.5-bit workload must reach at least 4.41 LLRs per lane-cycle (98% of the 4.5 peak).
+
+=======================  =====  =========================================================
+unit                     level  function
+=======================  =====  =========================================================
+``control_registers``    top    AXI4-Lite slave on ``ctrl_clk``, control registers, table window, core request
+``ingress``              top    AXI4-Stream slave, ingress codeword buffer, group assembly
+``dispatch``             top    group issue to lanes, stall, drain before a table broadcast, table-set check
+``table_store``          top    four table-set macros, broadcast, core side of control accesses, counters
+``egress``               top    LLR collection and reorder, packing, egress codeword buffer, AXI4-Stream master
+``level_lookup``         lane   64x256 table macro, one read a cycle, written by the broadcast
+``branch_metric``        lane   three branch metrics and the branch record of each cell
+``forward_recursion``    lane   forward loop, writes forward metrics and branch records to the register files
+``backward_recursion``   lane   backward loop, reads both register files in reverse cell order
+``llr_combiner``         lane   wide LLRs, a clip stage of its own, output register
+=======================  =====  =========================================================
+
+Group distribution
+------------------
+
+Groups are numbered from reset across codewords in stream order.
+Group ``g`` goes to lane ``g mod (4 * LANES)``, which is ``g mod 12`` at three lanes, and lane ``l`` is in partition ``l div LANES``.
+The top hands a lane a whole group (eight 6-bit indices) in one transfer, together with the group's mode.
+Because groups arrive 1.5 a cycle and each lane takes one every eight cycles, lane starts are spread over the eight cycles of a group, and so is the egress traffic.
+
+A lane has one holding register for a waiting group.
+The top never sends a lane a group while that register is full.
+
+Lane pipeline
+-------------
+
+A lane takes the waiting group when its forward pass starts a new group and serializes it at one cell a cycle.
+Each cell is looked up in the lane's table, and the branch-metric unit forms the three branch metrics and the branch record.
+The forward recursion takes one digit step a cycle.
+At step ``c`` it writes ``alpha[c-1]`` to the 32x46 register file and the record of cell ``c`` to the 64x64 register file.
+The backward recursion runs over the previous group in reverse cell order, reading both register files.
+The combiner forms the wide LLRs, a stage of its own clips them, and the output register drives the ``llr_`` pins.
+
+The forward pass of group ``n`` overlaps the backward pass of group ``n - 1``, so a lane that is fed without gaps gives one cell of LLRs a cycle.
+The backward pass of a group starts at least two cycles after the forward pass's last write of that group.
+The lane latency from ``cell_valid`` to the first ``llr_valid`` is given by the RTL (to be confirmed).
+
+Each recursion is a one-cycle loop of state register, branch add, three-way compare, select and modulo wrap.
+One digit step a cycle with no interleaving of groups means the loop cannot be pipelined.
+The first RTL writes it plainly.
+The restructured loop computes the compares from the operands in parallel with the adds and keeps every register.
+It must be proved equivalent to the first frozen RTL with registers matched, and must meet setup with no timing exception.
+
+Every macro output is registered before any logic, and every macro input comes from a flop through at most one multiplexer.
+
+Ring buffers
+------------
+
+Both register files are rings indexed by group slot and cell.
+
+============  =======  ====================  =====================================
+macro         slots    address               word
+============  =======  ====================  =====================================
+32x46         4        ``{slot[1:0], c}``    ``alpha[c-1]`` of three states, 36 bits (45:36 zero)
+64x64         8        ``{slot[2:0], c}``    branch record of cell ``c``
+============  =======  ====================  =====================================
+
+A slot is read by the backward pass of its group while the forward pass writes the next group's slot, so at most two slots are live and neither ring is overrun.
+The stall freezes both passes together and keeps that distance.
+
+Stall and partition boundary
+----------------------------
+
+The egress requests a stall when it cannot take more LLRs.
+The request is registered at the top (``stall_top``, which drives every engine's ``stall`` pin) and again at the engine pin (``stall_q``).
+The lane registers hold at every edge while ``stall_q`` is 1, by clock-gate enables.
+The egress holds a flop skid of at least four beats for the outputs still in flight (first figure, three register stages from request to frozen lane).
+
+The table write path (``table_`` pin registers, fan-out stage and macro write) and the holding register are never stalled.
+Both stall flops reset to 0, and every stall-driven gate enable is forced on during reset, because otherwise a core reset under a stall would never reach the lane registers.
+The cycle-level rules of the engine boundary are given in the Daisywheel-SDM Interface, section Boundary contract.
+
+Codeword buffers
+----------------
+
+A single-port 256x128 macro moves 128 bits a cycle, read or write.
+At full rate the ingress needs 72 bits a cycle in and 72 out (12 cells of 6 bits), and the egress 216 in and 216 out (54 LLRs of 4 bits).
+Neither buffer can therefore sit in the full-rate path, and both are overflow buffers with a bypass.
+Data bypasses the macro while it is empty.
+When the downstream side stalls, data goes into the macro.
+
+Once the macro holds data, reads have priority whenever the downstream side is ready, and new data is held off until the macro is empty.
+The ingress holds it off with ``s_axis_tready`` low, and the egress with the lane stall.
+Shared reads and writes would limit the flow to one 128-bit access a cycle, below the full-rate need, so without this rule a buffer that filled once might never empty.
+
+The ingress macro stores one beat per word (96 index bits with first, last, one-group, set and mode bits), 256 beats in all.
+The egress macro stores one 256-bit beat in two words, 128 beats in all.
+It holds LLR nibbles only, so a flop FIFO of codeword ends (buffer address of the last beat and its byte count) stands beside it.
+The FIFO has 8 entries, and the egress writes no further beat into the macro while it is full, so the macro never holds more codeword ends than the FIFO records.
+Sizing the FIFO for the macro instead would take 128 entries, since every codeword takes at least one beat.
+
+Table sets
+----------
+
+A table set is one table of 64 rows (one per region) of 192 bits, with the metric of level ``L`` in row bits ``[8L +: 8]``.
+At 3.5 bits only levels 0..11 (bits 95:0) are used.
+The four sets are held in four 256x128 macros.
+Row ``r`` of set ``s`` has bits 127:0 in macro ``s`` at address ``r`` and bits 191:128 in macro ``s ^ 1`` at address ``64 + r``, data bits 63:0.
+A broadcast reads both macros in one cycle, so it sends a set in 64 cycles.
+The broadcast writes every lane's table through the ``table_`` port, and all twelve lanes hold the same set.
+
+The ``s_axis_tuser`` of a codeword's first beat selects its set, and the set and its mode (from ``CONTROL``) are latched there for the whole codeword.
+The top keeps the number of the set loaded in the lanes with a valid bit, cleared by reset and by any write to that set.
+A codeword whose set is not the loaded, valid one waits until every lane has done its last lookup of the old set, and the broadcast then rewrites every lane's table.
+The backward passes and the egress go on during the broadcast.
+
+A set change costs the 64 broadcast cycles plus the drain of the last old-set lookups and the broadcast pipeline.
+The first figure is about 80 clk cycles in which no lane starts a lookup, which is about 120 group slots at twelve lanes.
+A stream that changes set every ``N`` groups then runs at about ``N / (N + 120)`` of full rate.
+The tables bench run prints the measured cost, and that figure replaces this one.
+
+A window write is a read-modify-write of one 128-bit macro word, since the macro has no write mask.
+Every table write is held while a broadcast runs, because a write to set ``s ^ 1`` would use macro ``s ^ 1``, which the broadcast of set ``s`` reads.
+Each set has a busy bit, and a write to a busy set waits, so a codeword in flight never sees a half-written table.
+The outcomes at the ports are given in the Daisywheel-SDM Interface, section Where requests meet.
+
+Memories
+========
+
+============================  =====  ======  =============  ===============================================  ===================  ====
+macro                         count  place   size (um)      use                                              wrapper              mW
+============================  =====  ======  =============  ===============================================  ===================  ====
+``fakeram_256x128`` (1RW)     6      top     16.72 x 84.00  ingress buffer, egress buffer, four table sets   ``sram_256x128``     2.5
+``fakeram7_64x256`` (1RW)     12     engine  33.25 x 46.80  level-metric table, one per lane                 ``sram_64x256``      2.5
+``fakeregfile_64x64`` (1R1W)  12     engine  8.36 x 28.00   branch records, eight-group ring                 ``regfile_64x64``    1.0
+``fakeregfile_32x46`` (1R1W)  12     engine  6.08 x 16.80   forward metrics, four-group ring                 ``regfile_32x46``    1.0
+============================  =====  ======  =============  ===============================================  ===================  ====
+
+Every macro is instantiated through its wrapper, whose ports mirror the macro's.
+All reads are synchronous, with data after the edge that samples the address.
+The kit ships no usable simulation model for the three engine macros, so the project has its own, written from their LEF and Liberty pins.
+
+Every macro's Liberty is a single typical view (0.7 V, 25 C, 218 ps access).
+Sign-off applies a 10% derate to it, and the constraints add the kit's SS/TT cell ratio of 1.5 on macro arcs at the slow corner as margin.
+The access time at SS is then taken as ``218 x 1.5 x 1.1 = 360 ps``, which is an estimate, as is every figure that rests on these views.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+============  ====================  ===============  ============================================
+clock         source                frequency        domain
+============  ====================  ===============  ============================================
+``clk``       west-edge port        900 MHz          engines, ingress, dispatch, tables, egress
+``ctrl_clk``  west-edge port        450 MHz          AXI4-Lite slave and control registers
+============  ====================  ===============  ============================================
+
+``ctrl_clk`` is divided by two from ``clk`` outside the block and rises with every other rising edge of ``clk``.
+The two are timed as synchronous clocks, and no synchronizer stands between them.
+Every request that crosses between them is a level held until the other side acknowledges it (a four-phase handshake), never a one-cycle pulse.
+A level is seen by ``ctrl_clk`` whichever phase of ``clk`` it starts on, and it survives a reset of the receiving side.
+Event counters run on ``clk`` and are read through the core request path, so no counter value crosses as a bus.
+The AXI4-Lite port is timed against ``ctrl_clk``, which the block receives at its boundary.
+
+Resets
+------
+
+Every register other than the synchronizer flops uses a synchronous reset, because ASAP7's scan flops have no asynchronous reset.
+``rst_n`` and ``ctrl_rst_n`` are asynchronous and active low, and each passes a two-flop synchronizer (``sync_2ff``) in its own domain.
+The core reset then runs through a distribution pipeline of two registers, whose second stage drives every engine's ``rst`` pin.
+Each engine registers ``rst`` once at its pin (``rst_q``), and the top's own core logic takes its reset (``core_rst``) from one more register after the same stage.
+The top and every engine therefore leave reset on the same ``clk`` edge.
+
+A core reset alone empties the engines and both codeword buffers, drops every group in flight and clears the loaded-set valid bit, the counters and ``STATUS``.
+It holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
+The control registers keep their values, and the AXI4-Lite slave accepts no access to a core-domain resource until the core leaves reset.
+An access that was accepted before the reset is completed after it.
+
+A control reset alone returns the control registers to their reset values and holds every AXI4-Lite ready signal low.
+The core then sees ``enable`` at 0, takes no new codeword, and finishes the groups already accepted.
+A core request that was under way when the control side was reset is finished by the core, and the control side starts no new request until the core has dropped its acknowledge.
+
+Neither reset changes the contents of a table-set macro.
+
+Minimum reset lengths
+---------------------
+
+Each reset must be asserted long enough that the logic behind it is in reset before the reset input is released.
+From a random start state that means flushing every synchronizer and pipeline stage.
+
+==========================================================  =========  ==============
+stage                                                       ``rst_n``  ``ctrl_rst_n``
+==========================================================  =========  ==============
+sampling of an asynchronous edge                            1          1
+two-flop synchronizer                                       2          2
+distribution pipeline                                       2          0
+``rst_q`` in the engine, ``core_rst`` in the top            1          0
+edge that clears the registers behind it                    1          1
+second edge in reset, seen by ``ctrl_clk`` on either phase  1          0
+minimum length, in cycles of the reset's own clock          8          4
+==========================================================  =========  ==============
+
+``rst_n`` must be low for at least 8 ``clk`` cycles and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles.
+The core leaves reset 5 or 6 ``clk`` edges after ``rst_n`` rises, so ``s_axis_tready`` can rise from the sixth or seventh edge (first figure).
+These lengths follow the reset structure above, and any register added to either reset path adds one cycle to its length.
+
+Modes and scan
+==============
+
+The block has two sign-off modes, ``func`` with ``scan_en`` held at 0 and ``shift`` with ``scan_en`` held at 1 and every clock at 100 MHz.
+Full scan is inserted after synthesis.
+Each clock domain has chains of its own, so no chain needs a lockup latch.
+Each engine has two chains, and the top joins them with four chains of its own at twelve scan ports, in the order given in the Daisywheel-SDM Interface, section Top ports.
+Clock gates are integrated clock-gate cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+
+Floorplan and clocking
+======================
+
+Strip
+-----
+
+The die is a strip of 700 by 140 um (5:1) with its long edges east to west.
+The partitions stand in one row, ``u_engine_0`` and ``u_engine_1`` west of the centre and ``u_engine_2`` and ``u_engine_3`` east of it.
+The east pair is mirrored about the vertical axis, so the same partition pins face the centre on both sides.
+The two partitions of each pair are separated by a plain channel of at most 10 um.
+
+===============================  ==========
+item                             width (um)
+===============================  ==========
+four partitions                  4 x 124 = 496
+two channels                     2 x 10 = 20
+centre region                    165
+west-edge strip and margins      19
+strip                            700
+===============================  ==========
+
+The centre region holds the six 256x128 macros as three back-to-back pairs standing north to south, with their pins facing the logic channels.
+Three pairs take ``3 x 2 x 16.72 = 100 um`` of its width, and the 84 um macros leave 28 um bands at the north and south edges.
+Ingress logic is placed in the north band next to the ingress pins, and egress logic in the south band next to the egress pins.
+The centre region is centred on the strip (268 to 433 um from the west edge) and lies inside the middle third of each long edge (233 to 467 um), where the ingress and egress pins are placed.
+The 151 ingress pins and 291 egress pins each have 233 um of edge, a pitch of at least 0.8 um.
+Control, clocks, resets and scan enter on the west edge, and the AXI4-Lite port registers stand in the west-edge strip.
+Top wires cross the partitions on M6 and M7.
+
+Partition
+---------
+
+Utilization counts standard cells and macros over the core area, and its target is 54% in each partition.
+
+=========================================  ============================================
+item                                       area (um2)
+=========================================  ============================================
+macros per lane                            1,556 + 234 + 102 = 1,892
+macros, three lanes                        5,677
+standard cells, 24,000 at 0.13 um2         3,120 (to be confirmed from the first synthesis)
+total                                      8,797
+core area at 54%                           8,797 / 0.54 = 16,290
+=========================================  ============================================
+
+The strip height allows 131 um with 4.5 um at each long edge, so a partition is 124 by 131 um (16,244 um2, 54.2%).
+Its lanes are columns of ``124 / 3 = 41.3`` um.
+Each lane is walled in by its own macros, the table at one end and the two register files at the other.
+The lane logic between them is placed from the data flow, with the forward loop at the forward-metric macro's write pins and the backward loop at both register files' read pins.
+All macro pins are on one vertical edge on M4, and every macro faces its lane logic.
+
+A table is 33.25 um wide and leaves an 8 um strip in its column, which cannot route its 393 signal nets.
+The tables are therefore staggered between adjacent columns (or mirrored), so that each table pin edge faces at least 12 um of open logic.
+The floorplan must be proved by a global route with no overflow before any placement tuning.
+
+The partition pins are on the edge that faces the centre, on M4.
+An engine has 355 input pins at three lanes (150 ``cell_``, 199 ``table_``, clock, reset, stall and scan) and 92 outputs, about 0.29 um of edge per pin on 131 um.
+The inputs are registered at the pins, and the table row is fanned out to the lanes through one pipeline stage.
+
+Power
+-----
+
+Each partition has M1 rails, M3 and M5 straps, and supply pins on M5.
+The top adds M6 and M7 straps.
+The static IR-drop limit of 3% per rail is shared out as 1.5% for the top grid and 1.5% for each partition, since the drops of the two levels add.
+Macro power is 2.5 mW per 64x256 or 256x128 macro and 1 mW per 64x64 or 32x46 macro, which is 13.5 mW per partition at three lanes and 15 mW for the top.
+Cell power comes from the activity of the sustained workload run.
+
+Clock
+-----
+
+``clk`` enters on the west edge and runs on an M7 trunk of about 350 um to a root at the strip centre.
+Balanced branches run from the root to the top region and to each partition's clock pin.
+The top allows for the insertion delay given in each partition's timing view.
+SRAM clock pins are on the register tree, with no separate macro tree.
+``ctrl_clk`` drives the west-edge strip and the control side of the core request, and it is balanced against ``clk`` at the crossing registers, because those paths are timed as synchronous.
+
+Timing targets and budgets
+==========================
+
+===========================  ==================================================
+item                         target
+===========================  ==================================================
+setup corner                 SS, 0.63 V, 100 C, 5% OCV
+hold corners                 SS and FF, 5% OCV
+``clk``                      1.111 ns (900 MHz)
+``ctrl_clk``                 2.222 ns (450 MHz)
+shift mode                   10 ns on every clock
+setup uncertainty            33 ps
+hold uncertainty             8 ps
+macro arcs                   10% derate, and 1.5 at the slow corner
+SLVT cells                   at most 35% of cells, LVT unrestricted
+timing exceptions            none on the lane loops, a written reason for any other
+===========================  ==================================================
+
+Port budgets apply in both directions and count from the mean clock arrival at the port registers.
+
+==================  ============  ===========  ==============================================
+interface           clock         budget (ps)  left inside the block after uncertainty (ps)
+==================  ============  ===========  ==============================================
+``s_axis_``         ``clk``       500          578
+``m_axis_``         ``clk``       445          633
+``s_axil_``         ``ctrl_clk``  1,100        1,089
+==================  ============  ===========  ==============================================
+
+The partition budgets give the top 60% of the period on each side of an engine pin, so the engine's constraints carry an input and output delay of 667 ps.
+The engine keeps 444 ps, which its pin registers need only in part.
+The top's 667 ps covers the broadcast, group distribution, stall and reset wires of up to half the strip on M6 and M7.
+This split is to be confirmed by flat timing across the hierarchy.
+
+Late change
+===========
+
+A functional ECO after the routed freeze scales the LLR of every high bit by 3/4 before the 4-bit clip.
+The base revision ships without it, and both revisions must meet the same targets.
+For a wide high-bit LLR ``x``, the scaled value is ``x - x/4`` rounded half up::
+
+    y = floor((3x + 2) / 4)
+
+``y`` is then clipped to ``[-7, +7]`` like every other LLR.
+In two's complement the division is an arithmetic shift right by two.
+Low-bit LLRs are not scaled.
+
+====  ===  ========
+x     y    clipped
+====  ===  ========
+2     2    2
+6     5    5
+-2    -1   -1
+-6    -4   -4
+10    8    7
+====  ===  ========
+
+This reading of the customer's rounding rule still awaits the customer's confirmation.
+
+The change is made in the combiner's clip stage.
+That stage is kept short in the base design so that the scaling logic fits in its slack without a new register, and the combiner is placed at no more than 50% local density.
+The ECO is about 120 gates in each engine with no new ports, and the top is unchanged.
+The clock tree and macros are frozen, at most 400 existing cells may move per partition, and any new flop joins an existing clock leaf and scan chain.
