@@ -1,0 +1,22 @@
+# Commands of the synthesis, layout, simulation and equivalence tools. The flow
+# rules in flow/flow.mk call only the variables below.
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,RTL_FILES,SDC,MACROS,RESETS,BLACKBOXES)
+synthesize = mkdir -p $(2) && \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACROS="$(5)" SYNTH_RESETS="$(6)" \
+	SYNTH_BLACKBOXES="$(7)" SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1
+
+# layout: $(call lay_out,SCRIPT,OUT_DIR,NETLIST,LOG)
+lay_out = FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -exit $(1) > $(4) 2>&1
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# equivalence: $(call prove,TOP,NETLIST,JOB_DIR,OPTIONS,RTL_FILES); only a proof passes
+prove = python3 tools/equivalence.py $(1) $(2) $(3) $(4) $(5) > $(3).log 2>&1
