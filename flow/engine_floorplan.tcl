@@ -1,0 +1,128 @@
+source flow/libraries.tcl
+set out $::env(FLOW_OUT)
+
+read_verilog $::env(FLOW_NETLIST)
+link_design engine
+read_sdc constraints/engine.sdc
+source $platform/setRC.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# die and core
+# The core is 2300 sites by 486 rows (124.2 x 131.22 um), inside a ring of
+# 1.08 um that keeps the edge pins clear of the row ends.
+set site_width 0.054
+set row_height 0.27
+set margin 1.08
+set core_width [expr {2300 * $site_width}]
+set core_height [expr {486 * $row_height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# macros by lane
+# Each lane is a column a third of the core wide. The tables of lanes 0 and 2
+# stand at the south corners and face inwards. The lane 1 table stands at the
+# north, flush with its column's west side, and faces east, towards the edge
+# that brings its write data. Every macro pin edge faces at least open_face um
+# of logic. Macro pins are all on the left edge, read data at the bottom, so MY
+# turns them east, and the macros south of their lane logic are flipped (R180,
+# MX) to bring the read data up to it.
+set block [ord::get_db_block]
+set lane_width [expr {$core_width / 3}]
+set halo 2.0
+set open_face 12.6
+
+proc lane_of {inst} {
+    regexp {lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    return $lane
+}
+
+proc size_of {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# macros go on the site grid with their pins on M4 tracks, rounded inwards
+proc place_at {inst x y orientation} {
+    global core_x1 core_y1
+    set master [$inst getMaster]
+    set x [expr {ceil($x / 0.054 - 1e-6) * 0.054}]
+    if {$x + [ord::dbu_to_microns [$master getWidth]] > $core_x1} {
+        set x [expr {$x - 0.054}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} break
+    }
+    set pin_y [ord::dbu_to_microns [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
+    set shift [ord::microns_to_dbu [expr {fmod($pin_y - 0.012 + 1000 * 0.048, 0.048)}]]
+    set box [$inst getBBox]
+    set y [expr {[$box yMin] - $shift}]
+    if {$y < [[[ord::get_db_block] getCoreArea] yMin]} {
+        set y [expr {$y + [ord::microns_to_dbu 0.048]}]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] $y
+    $inst setPlacementStatus FIRM
+}
+
+lassign [size_of fakeram7_64x256] table_width table_height
+lassign [size_of fakeregfile_64x64] record_width record_height
+lassign [size_of fakeregfile_32x46] alpha_width alpha_height
+set lane1_x0 [expr {$core_x0 + $lane_width}]
+
+# lane 2 keeps its register files at the north edge side by side: the larger
+# faces west into the lane 1 table's logic, the smaller faces the pin edge
+set alpha2_x [expr {$core_x1 - $open_face - $alpha_width}]
+set record2_x [expr {$alpha2_x - $halo - $record_width}]
+
+set places {
+    fakeram7_64x256,0    {$core_x0 $core_y0 R180}
+    fakeram7_64x256,1    {$lane1_x0 [expr {$core_y1 - $table_height}] MY}
+    fakeram7_64x256,2    {[expr {$core_x1 - $table_width}] $core_y0 MX}
+    fakeregfile_64x64,0  {$core_x0 [expr {$core_y1 - $record_height}] MY}
+    fakeregfile_32x46,0  {$core_x0 [expr {$core_y1 - $record_height - $halo - $alpha_height}] MY}
+    fakeregfile_64x64,1  {[expr {$lane1_x0 + $lane_width / 2}] $core_y0 MX}
+    fakeregfile_32x46,1  {[expr {$lane1_x0 + $lane_width / 2}] [expr {$core_y0 + $record_height + $halo}] MX}
+    fakeregfile_64x64,2  {$record2_x [expr {$core_y1 - $record_height}] R0}
+    fakeregfile_32x46,2  {$alpha2_x [expr {$core_y1 - $alpha_height}] MY}
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set key [[$inst getMaster] getName],[lane_of $inst]
+    place_at $inst {*}[subst [dict get $places $key]]
+}
+
+# rows, taps and end caps
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $halo -halo_width_y $halo
+
+# power grid
+source flow/engine_grid.tcl
+
+# pins
+# Every signal pin is on the east edge, which faces the strip centre. The
+# south end is left closed because the lane 2 table stands against the edge
+# there. Pins are three M4 tracks apart, which spreads the 447 of them over
+# most of the open edge.
+set table_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [lane_of $inst] == 2} {
+        set table_top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    }
+}
+set pin_low [expr {$table_top + $halo}]
+set pin_high [expr {$core_y1}]
+set_io_pin_constraint -pin_names [get_ports *] -region right:$pin_low-$pin_high
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks \
+    -exclude left:* -exclude top:* -exclude bottom:* -exclude right:0-$pin_low
+
+write_db $out/2_floorplan.odb
+write_def $out/2_floorplan.def
+report_design_area
