@@ -1,0 +1,83 @@
+include = "signoff/demapper.limits.toml"
+design = "designs/demapper.json"
+
+[vars]
+engine_views = "build/engine/views"
+
+[files]
+synth = "build/demapper/synth/demapper.v"
+def = "build/demapper/final/demapper.def"
+gds = "build/demapper/final/demapper.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/demapper.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/demapper.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "engine"
+lef = "$engine_views/engine.lef"
+gds = "build/engine/final/engine.gds"
+lib = { slow = "$engine_views/engine_slow.lib", fast = "$engine_views/engine_fast.lib", typical = "$engine_views/engine_typical.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after the first placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,35 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/engine/synth/engine.v"
+def = "build/engine/final/engine.def"
+gds = "build/engine/final/engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after the first placement"
