@@ -175,10 +175,11 @@ Levels and lanes
 
 The engine has ``LANES`` lanes, and the top derives the lane total ``4 * LANES`` from it.
 ``LANES`` is planned at 3 and may be 2 to 4.
-It is set once, after the first synthesis, to the value that brings the partition nearest 24,000 cells, so the count of 3 is to be confirmed from the first synthesis.
-Four lanes would need a fourth 41 um column in each partition, about 165 um more than the 700 um outline holds.
+It was set once, after the first synthesis, to 3.
+Three lanes synthesize to 19,336 cells and place at 22,847 with taps, near the 24,000 placed cells that the partition is sized for.
+By the synthesized count alone four lanes (about 26,400) would be nearer, but four lanes would need a fourth 41 um column in each partition, about 165 um more than the 700 um outline holds.
 They would also carry 72 LLRs a cycle at 4.5 bits against the egress's 64, which limits a lane to 4.0 LLRs a cycle, below the throughput limit.
-Four lanes therefore need a change of this plan.
+The run record of the lane count gives the figures.
 
 Each lane runs at one cell a cycle.
 Twelve lanes give 12 cells a cycle, which is 54 LLRs at 4.5 bits and 42 at 3.5 bits.
@@ -223,7 +224,8 @@ The combiner forms the wide LLRs, a stage of its own clips them, and the output 
 
 The forward pass of group ``n`` overlaps the backward pass of group ``n - 1``, so a lane that is fed without gaps gives one cell of LLRs a cycle.
 The backward pass of a group starts at least two cycles after the forward pass's last write of that group.
-The lane latency from ``cell_valid`` to the first ``llr_valid`` is given by the RTL (to be confirmed).
+With ``cell_valid`` at the engine pin in cycle ``t`` on an idle lane, the forward step of cell ``c`` is in cycle ``t + 6 + c``, the record of cell ``c`` is written at the end of ``t + 7 + c``, and the backward pass reads cell 7 in ``t + 15``.
+The first ``llr_valid`` (cell 7) is at the pin in cycle ``t + 23`` and the last (cell 0) in ``t + 30``.
 
 Each recursion is a one-cycle loop of state register, branch add, three-way compare, select and modulo wrap.
 One digit step a cycle with no interleaving of groups means the loop cannot be pipelined.
@@ -434,7 +436,7 @@ item                                       area (um2)
 =========================================  ============================================
 macros per lane                            1,556 + 234 + 102 = 1,892
 macros, three lanes                        5,677
-standard cells, 24,000 at 0.13 um2         3,120 (to be confirmed from the first synthesis)
+standard cells, 24,000 at 0.13 um2         3,120 (first synthesis: 0.137 um2 a cell)
 total                                      8,797
 core area at 54%                           8,797 / 0.54 = 16,290
 =========================================  ============================================
