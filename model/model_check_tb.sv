@@ -258,11 +258,11 @@ module model_check_tb;
     end
 
     if (errors != 0) begin
-      $error("%0d model mismatches", errors);
-      $display("MODEL FAIL");
-      $finish;
+      $display("MODEL FAIL: %0d mismatches", errors);
+      $error("model check failed");
+    end else begin
+      $display("MODEL PASS");
     end
-    $display("MODEL PASS");
     $finish;
   end
 

@@ -29,7 +29,7 @@ module demapper_tb;
   localparam int PEAKED = 4;
   localparam int MIXED = 5;
 
-  // m_axis_tready patterns
+  // m_axis_tready modes
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
@@ -138,17 +138,6 @@ module demapper_tb;
       finish_bench();
   endfunction
 
-  initial begin
-    longint limit = 300000;
-    void'($value$plusargs("watchdog=%d", limit));
-    repeat (limit) @(posedge clk);
-    $display("at the watchdog: %0d beats to send, showing %b, %0d first beats taken, %0d egress beats missing, %0d extra, awvalid %b wvalid %b arvalid %b",
-             send_queue.size(), showing, first_beats_accepted, expected_beats.size(), observed_beats.size(),
-             s_axil_awvalid, s_axil_wvalid, s_axil_arvalid);
-    fail($sformatf("watchdog after %0d cycles", limit));
-    finish_bench();
-  end
-
   // register shadow
   table_t shadow_table [4];
   bit shadow_mode [4];
@@ -166,6 +155,7 @@ module demapper_tb;
   longint expected_set_changes = 0;
   longint expected_codewords = 0;
   longint seen_codewords = 0;
+  longint checked_codewords = 0;
 
   // reset windows, in clk edges, where the core or the control side is surely in reset
   bit core_checks = 1'b0;
@@ -281,7 +271,6 @@ module demapper_tb;
           set_lock[shown.user[1:0]] = 1'b1;
       end
     end
-
   end
 
   always @(negedge clk) begin
@@ -313,8 +302,10 @@ module demapper_tb;
         $display("  expected data %h keep %h last %b", wanted.data, wanted.keep, wanted.last);
         $display("  seen     data %h keep %h last %b", seen.data, seen.keep, seen.last);
       end
-      if (seen.last === 1'b1)
+      if (seen.last === 1'b1) begin
         seen_codewords++;
+        checked_codewords++;
+      end
     end
   endtask
 
@@ -350,6 +341,20 @@ module demapper_tb;
       end
       match_beats();
     end
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+
+    limit = 300000;
+    void'($value$plusargs("watchdog=%d", limit));
+    repeat (limit) @(posedge clk);
+    $display("at the watchdog: %0d beats to send, showing %b, %0d first beats taken, %0d egress beats missing, %0d extra, awvalid %b wvalid %b arvalid %b",
+             send_queue.size(), showing, first_beats_accepted, expected_beats.size(), observed_beats.size(),
+             s_axil_awvalid, s_axil_wvalid, s_axil_arvalid);
+    fail($sformatf("watchdog after %0d cycles", limit));
+    finish_bench();
   end
 
   // m_axis_tready patterns
@@ -732,7 +737,8 @@ module demapper_tb;
     egress_held = 1'b0;
   endtask
 
-  // rst_n falls and rises between clk edges; the core is in reset from the sixth edge after the fall to the fifth after the rise
+  // rst_n falls and rises between clk edges, and the core is surely in reset from the seventh edge
+  // after the fall to the fifth after the rise
   task automatic core_reset_start();
     @(negedge clk);
     rst_n = 1'b0;
@@ -1436,7 +1442,7 @@ module demapper_tb;
     for (int s = 0; s < 4; s++)
       program_set(s, 8, MIXED);
 
-    for (int step = 0; step < 60; step++) begin
+    for (int step = 0; step < 150; step++) begin
       action = $urandom_range(0, 99);
       if (action < 50) begin
         push_codeword($urandom_range(0, 3), $urandom_range(1, 20), $urandom_range(0, 3),
@@ -1499,7 +1505,7 @@ module demapper_tb;
 
     if (in_codeword || expected_beats.size() != 0 || observed_beats.size() != 0)
       fail("traffic left at the end");
-    $display("run %s: %0d codewords checked in %0d clk cycles", test_name, seen_codewords, clk_edges);
+    $display("run %s: %0d codewords checked in %0d clk cycles", test_name, checked_codewords, clk_edges);
     finish_bench();
   end
 
