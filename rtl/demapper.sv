@@ -41,7 +41,7 @@ module demapper (
 );
 
   // the default of engine, which the top leaves alone
-  localparam int LANES = 3;
+  localparam int LANES = demapper_pkg::LANES;
   localparam int LANES_TOTAL = 4 * LANES;
 
   // core reset

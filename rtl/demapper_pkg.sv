@@ -1,5 +1,6 @@
 package demapper_pkg;
 
+  localparam int LANES = 3;
   localparam int METRIC_WIDTH = 12;
   localparam int LEVEL_WIDTH = 8;
   localparam int DIFF_WIDTH = 5;

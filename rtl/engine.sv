@@ -1,5 +1,5 @@
 module engine #(
-  parameter int LANES = 3
+  parameter int LANES = demapper_pkg::LANES
 ) (
   input  logic                 clk,
   input  logic                 rst,

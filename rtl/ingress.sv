@@ -38,19 +38,6 @@ module ingress #(
   // stored beat: cells [95:0], first 96, last 97, one group 98, set 100:99, mode 101
   // queue entry: group [47:0], first 48, last 49, set 51:50, mode 52
 
-  logic enable_q;
-  logic [3:0] modes_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      enable_q <= 1'b0;
-      modes_q <= '0;
-    end else begin
-      enable_q <= control_enable;
-      modes_q <= control_modes;
-    end
-  end
-
   // beat at the port
   logic tready_q;
   logic in_codeword_q;
@@ -69,7 +56,7 @@ module ingress #(
   assign port_first = !in_codeword_q;
   assign port_one_group = s_axis_tlast && !s_axis_tkeep[8];
   assign port_set = port_first ? s_axis_tuser[1:0] : codeword_set_q;
-  assign port_mode = port_first ? modes_q[s_axis_tuser[1:0]] : codeword_mode_q;
+  assign port_mode = port_first ? control_modes[s_axis_tuser[1:0]] : codeword_mode_q;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -161,8 +148,10 @@ module ingress #(
     end
   end
 
+  // the stage always empties in a cycle with tready high, which lets it load on tready alone and
+  // keeps s_axis_tvalid off the enable of its 102 flops
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (tready_q) begin
       stage_beat_q <= {port_mode, port_set, port_one_group, s_axis_tlast, port_first, port_cells};
     end
   end
@@ -257,7 +246,7 @@ module ingress #(
 
   assign buffer_has_room = (buffer_count_q + 9'(do_write)) <= 9'(BUFFER_DEPTH - 2);
   assign next_first = accept ? s_axis_tlast : !in_codeword_q;
-  assign ready_next = (enable_q || !next_first) && !(can_read || (draining_q && !macro_idle)) && buffer_has_room;
+  assign ready_next = (control_enable || !next_first) && !(can_read || (draining_q && !macro_idle)) && buffer_has_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -329,7 +318,7 @@ module ingress #(
   // protocol checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(accept && stage_valid_q && !stage_leaves)) else $error("ingress stage overrun");
+      assert (!(tready_q && stage_valid_q && !stage_leaves)) else $error("ingress stage held while tready is high");
       assert (!(push && do_bypass && read_valid_q)) else $error("ingress bypass overtakes a read");
       assert (int'(queue_count_q) + (push ? (push_two ? 2 : 1) : 0) - int'(pop_count) <= QUEUE_DEPTH) else $error("ingress queue overflow");
       assert (!(head_take[1] && !head_take[0])) else $error("second group taken alone");

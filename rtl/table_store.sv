@@ -103,9 +103,12 @@ module table_store (
 
   always_comb begin
     merged = op_word_data;
-    for (int b = 0; b < 4; b++) begin
-      if (op_wstrb_q[b]) begin
-        merged[32*op_lane + 8*b +: 8] = op_wdata_q[8*b +: 8];
+    // constant selects: a variable one is a negative shift in the netlist
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (op_lane == 2'(l) && op_wstrb_q[b]) begin
+          merged[32*l + 8*b +: 8] = op_wdata_q[8*b +: 8];
+        end
       end
     end
   end
