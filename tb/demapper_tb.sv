@@ -785,6 +785,9 @@ module demapper_tb;
 
   // both resets from time 0 at their minimum length
   task automatic start_bench();
+    // the design's own assertions read registers that the reset has not
+    // reached yet in a random start, so they are held off until it has acted
+    $assertoff;
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -820,6 +823,7 @@ module demapper_tb;
     core_checks = 1'b1;
     repeat (2) @(posedge clk);
     ctrl_checks = 1'b1;
+    $asserton;
     @(negedge clk);
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
