@@ -12,11 +12,18 @@ synthesize = mkdir -p $(2) && \
 	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1
 
 # layout: $(call lay_out,SCRIPT,OUT_DIR,NETLIST,LOG)
-lay_out = FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(THREADS) \
+# The flow scripts source FLOW_HOOKS/NAME.tcl for the steps that use the
+# layout tool's own commands.
+FLOW_HOOKS := tools/hooks
+lay_out = FLOW_OUT=$(2) FLOW_NETLIST=$(3) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
 	laypnr -threads $(THREADS) -exit $(1) > $(4) 2>&1
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# random two-state start of every instance of a module, after $(call simulate,...):
+# $(call random_start,SEED,MODULE)
+random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # equivalence: $(call prove,TOP,NETLIST,JOB_DIR,OPTIONS,RTL_FILES); only a proof passes
 prove = python3 tools/equivalence.py $(1) $(2) $(3) $(4) $(5) > $(3).log 2>&1
