@@ -1,0 +1,2 @@
++core_reset_cycles=0
++ctrl_reset_cycles=0

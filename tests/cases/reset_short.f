@@ -1,0 +1,2 @@
++core_reset_cycles=1
++ctrl_reset_cycles=1
