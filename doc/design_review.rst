@@ -4,7 +4,7 @@ Daisywheel-SDM Design Review
 
 The plan was reviewed against the requirements before design work, and each fault below was shown with a case that fails.
 The table keeps each case, the fix now in the Daisywheel-SDM Specification, and the bench run or run record that must show the fix.
-Cases DR14 to DR18 were found on a second reading of the plan.
+Cases DR14 to DR18 were found on a second reading of the plan, and DR19 in the design of the egress.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -49,7 +49,7 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
    * - DR7
      - The top leaves core reset two cycles before the engines, accepts a beat while the lanes are still in reset, and can lose group 0, which hangs the egress.
      - high
-     - The top's core logic leaves reset from the last stage of the engines' reset pipeline, and the minimum reset length counts that depth.
+     - The top's core logic leaves reset from the last stage of the engines' reset pipeline, and the minimum reset lengths are derived from that path.
      - ``test=core_reset``, ``test=reset_min``
    * - DR8
      - With ``m_axis_tready`` held low, the stall gates stay closed through a core reset, the lane registers never see it, and old groups appear afterwards.
@@ -64,7 +64,7 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
    * - DR10
      - The 393 signal nets of a 64x256 table cannot leave the 8 um strip beside it in a 41 um column, so all twelve lanes fail to route.
      - high
-     - Tables staggered or mirrored so that each pin edge faces at least 12 um of open logic, and the floorplan proved by a global route before placement tuning.
+     - Tables staggered or mirrored so that each pin edge faces at least 12.6 um of open logic, and the floorplan proved by a global route before placement tuning.
      - run record of the engine global route (planned)
    * - DR11
      - The macro Liberty is a typical view, and the kit's cells slow by 1.4 to 1.5 at SS, so a macro path closed with a 10% derate can fail by 65 to 87 ps.
@@ -75,7 +75,7 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - The lane-count rule can choose four lanes, which need a longer strip and are egress-bound at 4.0 LLRs per lane-cycle.
      - medium
      - Rule kept. Four lanes are taken only if the cell count calls for them, with the plan redrawn and the costs stated.
-     - run record of the first synthesis (planned), ``test=workload``
+     - run record Lane count from the first synthesis, ``test=workload``
    * - DR13
      - A table-set change idles every lane for about 123 cycles (96 reads for 64 rows and a full drain), 73% throughput when codewords alternate sets.
      - medium
@@ -99,10 +99,15 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
    * - DR17
      - The engine boundary does not say when frozen LLR outputs stop being new data or in which cycles the ``cell_`` inputs are sampled.
      - medium
-     - The boundary contract: ``cell_valid`` captured in every cycle with one waiting group per lane, ``llr_valid`` one pulse per cell and never in a frozen cycle, and the stall timing.
+     - The boundary contract: ``cell_valid`` captured in every cycle with one waiting group per lane, ``llr_valid`` one pulse per cell and 0 whenever the stall pin was high two cycles earlier, and the stall timing.
      - ``test=backpressure``, ``test=soak`` with random stall
    * - DR18
      - The ECO's "x minus x/4, rounding half up" has two readings. Rounding the result gives 5 for ``x = 6``, while rounding ``x/4`` first gives ``6 - 2 = 4``.
      - medium
      - One integer formula, ``floor((3x + 2) / 4)``, with worked values in the specification. Confirmation from the customer is still open.
      - bench runs of the ECO revision (planned)
+   * - DR19
+     - An egress stall raised on the occupancy of the four-beat skid does not cover codewords of one to three groups. The packer, not the output, is the bottleneck, so the skid never fills, no stall is raised, and a lane's next group overwrites a completed group in its reorder slot before the packer reads it.
+     - high
+     - Every lane is stalled once a completed group has waited 3 cycles unread, which freezes the lane one cycle before it could overwrite the slot. The skid covers output backpressure only.
+     - ``test=malformed``, ``test=soak``, slot-overwrite assertion in the egress

@@ -2,7 +2,8 @@
 Daisywheel-SDM Integration Notes
 ================================
 
-Daisywheel-SDM is placed as a 700 by 140 um strip between the flash channel fabric to the north and the LDPC decoder cluster to the south.
+Daisywheel-SDM is placed as a strip between the flash channel fabric to the north and the LDPC decoder cluster to the south.
+Its die as laid out is 709.45 by 142.56 um, which exceeds the 700 by 140 um set aside for it by 9.45 um in length and 2.56 um in height.
 It routes on M1 to M7, so M8 and above are free over it.
 Ports, registers and ordering rules are specified in the Daisywheel-SDM Interface.
 
@@ -17,6 +18,7 @@ Both clocks and both resets enter on the west edge.
 * ``scan_en`` and twelve scan chains, shifted at 100 MHz on every clock.
 
 A core reset cuts short a codeword on either stream.
+The cycles in which each port is certainly in reset are given in the Daisywheel-SDM Interface, section Resets in mid-transfer.
 The flash channel fabric must send its next codeword from the first beat, and the LDPC cluster must drop a codeword that ends without ``tlast``, or be reset with the block's core.
 
 Port budgets
@@ -30,16 +32,17 @@ neighbour                  ports           clock         budget
 flash channel fabric       ``s_axis_``     ``clk``       500 ps
 LDPC decoder cluster       ``m_axis_``     ``clk``       445 ps
 control                    ``s_axil_``     ``ctrl_clk``  1.1 ns
+scan access                ``scan_``       both          100 ps in functional mode, 500 ps in shift mode
 =========================  ==============  ============  ===========
 
-Ingress pins are in the middle third of the north edge and egress pins in the middle third of the south edge.
-Control, clocks, resets and scan are on the west edge.
+Ingress pins are on the north edge and egress pins on the south edge, on M5, between 282.8 and 443.9 um from the west edge, which lies in the middle third of each edge.
+Control, clocks, resets and scan are on the west edge, on M4.
 
 Power
 =====
 
 The block uses its whole static IR-drop limit of 3% per rail inside itself, 1.5% in the top grid and 1.5% in the partitions.
-Any drop in the chip grid up to the block's M6 and M7 straps must therefore be budgeted at chip level.
+Any drop in the chip grid up to the block's supply pins, on its M7 straps, must therefore be budgeted at chip level.
 The macros draw 69 mW in all (estimate), and cell power will come from the sustained workload run.
 
 Programming a table set

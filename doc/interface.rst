@@ -145,7 +145,7 @@ A codeword can therefore hold any number of groups, and a group is never split.
 ``tuser[1:0]`` of the first beat selects the codeword's table set, and its mode is ``CONTROL.mode`` of that set at the same edge.
 Both are kept for the whole codeword.
 
-``s_axis_tready`` is low while the core is in reset, while ``CONTROL.enable`` is 0 and the next beat is a first beat, and while the ingress buffer is full or draining.
+``s_axis_tready`` is low while the core is in reset, while ``CONTROL.enable`` is 0 and the next beat is a first beat, and while the ingress buffer is full (254 beats) or draining.
 The buffer drains whenever its macro holds data and the lanes can take groups, and it takes no new beat until it is empty.
 When ``enable`` is cleared during a codeword, that codeword is still taken to its ``tlast`` beat.
 
@@ -187,6 +187,7 @@ Their order and their place in a beat are given in the Daisywheel-SDM Specificat
 
 ``m_axis_tlast`` is high on the last beat of a codeword only.
 ``m_axis_tkeep`` is all ones except on the last beat, where bits ``0`` to ``(n mod 64) / 2 - 1`` are set (all ones when ``n mod 64`` is 0).
+Every beat carries at least 4 LLRs, so bits 1:0 of ``m_axis_tkeep`` are always 1.
 Unused nibbles of the last beat are 0.
 For example, a 9-group codeword at 4.5 bits has 324 LLRs in six beats, and its last beat has ``tkeep = 32'h0000_0003``.
 At 3.5 bits it has 252 LLRs in four beats, and its last beat has ``tkeep = 32'h3FFF_FFFF``.
@@ -210,7 +211,20 @@ They are not accepted (``awready`` or ``arready`` stays low) while the core is i
 A write's ``bvalid`` follows the core's write.
 Reads and writes of an unmapped offset, and of window words 6 and 7, get SLVERR with read data 0 and change nothing.
 A write to a read-only register also gets SLVERR and changes nothing.
+The read-only registers are at core-domain addresses, so such a write is held off during a core reset like any other core-domain access.
 Reserved bits read as 0 and ignore writes.
+
+``awready``, ``wready`` and ``arready`` rise one cycle after the slave sees the request, which for a write means both ``awvalid`` and ``wvalid``, so the handshake is at the second edge.
+The response follows the handshake edge by the number of ``ctrl_clk`` cycles below, when no broadcast is running and the set is not busy.
+
+========================================================================  ======
+access                                                                    cycles
+========================================================================  ======
+``CONTROL``, ``TABLE_SELECT``, an unmapped offset, a read-only write      1
+``STATUS`` or counter read                                                3
+window read                                                               4
+window write                                                              5
+========================================================================  ======
 
 Register map
 ------------
@@ -310,7 +324,7 @@ The counters are 32 bits wide, wrap, and reset to 0 with the core.
      - 7:4
      - ``busy``
      - 0
-     - bit ``4 + s`` is set while an accepted codeword of set ``s`` has lookups still to do
+     - bit ``4 + s`` is set while an accepted codeword of set ``s`` has groups still to issue, or while ``s`` is loaded and any lane has lookups left
    * - ``STATUS``
      - 8
      - ``ingress_pending``
@@ -320,7 +334,7 @@ The counters are 32 bits wide, wrap, and reset to 0 with the core.
      - 9
      - ``egress_pending``
      - 0
-     - the egress buffer macro holds data
+     - the egress buffer macro holds beats not yet moved to the output register
 
 Table window
 ------------
@@ -385,6 +399,9 @@ Where requests meet
    * - ``CONTROL.mode`` or ``CONTROL.enable``
      - a register write, and a codeword's first beat at the same time
      - the order is free, and the codeword takes the old or the new value
+   * - ``CONTROL.mode`` or ``CONTROL.enable``
+     - a register write, and a codeword whose first beat is accepted after the write's ``bvalid``
+     - the codeword takes the new value
    * - ``TABLE_SELECT``
      - a write, and a later window access
      - the window access uses the new set, because the write has completed before the next access is accepted
@@ -411,19 +428,34 @@ No port takes a transfer while the logic behind it is in reset.
      - the codeword in progress is taken to its end, then ``tready`` stays low at first beats because ``enable`` is 0
      - as for a core reset
    * - egress
-     - ``tvalid`` low, and a codeword being sent ends without ``tlast``
+     - ``tvalid`` and ``tlast`` low, ``tkeep`` all ones, and a codeword being sent ends without ``tlast``
      - the codewords already accepted are sent
      - as for a core reset
    * - AXI4-Lite
      - control registers keep their values, core-domain accesses are not accepted, and one already accepted completes after the core leaves reset
-     - every ready low, a transaction in progress gets no response, and a write already passed to the core may or may not take effect
+     - every ready low, and a transaction in progress gets no response. A core request that the reset withdraws is dropped unless its macro access has started, and is never acknowledged
      - every ready low
    * - state
-     - groups in flight, buffers, ``STATUS`` and counters cleared, table contents kept
-     - ``CONTROL`` and ``TABLE_SELECT`` return to 0
+     - groups in flight, buffers, ``loaded_valid`` and the rest of ``STATUS`` and counters cleared, table contents kept
+     - ``CONTROL`` and ``TABLE_SELECT`` return to 0, counters kept
      - all of these
 
 An access can be made in the first cycle after a reset ends, and it is served once the logic behind it has left reset.
+A core reset clears the egress buffer's pointers but not its contents.
+
+The windows below hold whatever the phase of the reset edges, and outside them a port may or may not be in reset.
+Edges are rising edges of the clock named, counted from the edge of the reset input.
+
+==================================================  ============================================  ============================================
+behaviour                                           from                                          to
+==================================================  ============================================  ============================================
+``s_axis_tready`` and ``m_axis_tvalid`` low         7th ``clk`` edge after ``rst_n`` falls        5th ``clk`` edge after ``rst_n`` rises
+no core-domain access accepted                      9th ``clk`` edge after ``rst_n`` falls        5th ``clk`` edge after ``rst_n`` rises
+every AXI4-Lite ready low                           5th ``ctrl_clk`` edge after ``ctrl_rst_n``    2nd ``ctrl_clk`` edge after ``ctrl_rst_n``
+                                                    falls                                         rises
+==================================================  ============================================  ============================================
+
+With ``enable`` at 1, ``s_axis_tready`` rises at the 6th ``clk`` edge after ``rst_n`` rises, or the 7th when the synchronizer samples late.
 
 Engine partition
 ================
@@ -513,19 +545,28 @@ Every input is registered by the first flop after its pin, and every output leav
 Boundary contract
 -----------------
 
-``cell_valid`` is captured in every cycle, whether the lane is stalled or not, into a holding register that takes one waiting group per lane.
+``cell_valid`` is captured in every cycle, whether the lane is stalled or not, into a holding register that takes one waiting group per lane, and ``cell_group`` and ``cell_mode`` are captured with it.
 The forward pass takes the waiting group when it starts its next group, in a cycle in which the lane is not frozen.
+The holding register can take a group in a cycle in which it is empty or in which its group is being taken.
 The top must not raise ``cell_valid`` for a lane whose holding register is full, and the lane checks this with an assertion.
+Groups to one lane must be at least 8 stall-free cycles apart, counting cycles in which the ``stall`` pin is low.
 
 A stall raised at the pin in cycle ``n`` sets ``stall_q`` in cycle ``n + 1``.
 The lane registers hold at the end of every cycle in which ``stall_q`` is 1, and run again from the end of the first cycle in which it is 0.
-``llr_valid`` is high for exactly one cycle per output cell and is 0 in every cycle in which ``stall_q`` is 1.
-The other ``llr_`` outputs may hold their value while the lane is frozen, and they carry new data only with ``llr_valid``.
+``llr_valid`` is high for exactly one cycle per output cell.
+It is 0 in every cycle in which the ``stall`` pin was high two cycles earlier, and it can still be high in the cycle in which the pin rises and in the next one.
+If the pin is first low again in cycle ``m``, outputs can resume in cycle ``m + 2``.
+A lane sends its groups one at a time in the order it received them, with cells 7 down to 0.
+The output registers load only with a cell, so the other ``llr_`` outputs hold their value between cells and while the lane is frozen, and carry new data only with ``llr_valid``.
 
 The ``table_`` inputs are captured in every cycle and are never stalled.
 A row with ``table_write`` high is written to every lane's table.
-The top raises ``table_write`` only after every lane has done its last lookup of the old set.
+``table_write`` may rise at the pin from the 9th stall-free cycle after the last group sent to any lane of the engine, which is after every lane's last lookup of the old set.
+The first group may follow in the cycle after the last table write.
 
-While ``rst_q`` is 1 every lane is emptied, its holding register is cleared and ``llr_valid`` is 0.
+One cycle of ``rst`` at the pin clears the engine.
+While ``rst_q`` is 1 every lane is emptied, its holding register is cleared, ``llr_valid`` is 0 and the output registers are 0.
+A group or a table write in the first cycle in which ``rst`` is low at the pin is dropped, and both are taken from the next cycle.
+The group count restarts, so the first ``llr_tag`` after a reset is 0.
 Every stall-driven clock-gate enable is forced on during reset, and ``stall_q`` resets to 0.
 The lane tables keep their contents.

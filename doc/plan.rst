@@ -154,6 +154,7 @@ If that term is not the bit-1 maximum, the LLR is unchanged.
 If it is, the bit-1 maximum is ``T[d] - 15`` while the bit-0 maximum is at least ``T[d]``, so the LLR is at least 15 before and after saturation.
 A saturated field therefore matters only where the LLR magnitude is at least 15, and the clip at 7 hides it.
 The reference model's own check compares the record-based LLRs with full-precision max-log after the clip on at least 20,000 random cells in each mode, with flat and extreme cells added.
+It also shows that saturating at 7 would already give the same clipped LLRs, and the design keeps 15.
 
 LLR order and beat packing
 --------------------------
@@ -177,7 +178,7 @@ The engine has ``LANES`` lanes, and the top derives the lane total ``4 * LANES``
 ``LANES`` is planned at 3 and may be 2 to 4.
 It was set once, after the first synthesis, to 3.
 Three lanes synthesize to 19,336 cells and place at 22,847 with taps, near the 24,000 placed cells that the partition is sized for.
-By the synthesized count alone four lanes (about 26,400) would be nearer, but four lanes would need a fourth 41 um column in each partition, about 165 um more than the 700 um outline holds.
+By the synthesized count alone four lanes (about 26,400) would be nearer, but four lanes would need a fourth 42 um column in each partition, about 170 um more than the 700 um outline holds.
 They would also carry 72 LLRs a cycle at 4.5 bits against the egress's 64, which limits a lane to 4.0 LLRs a cycle, below the throughput limit.
 The run record of the lane count gives the figures.
 
@@ -185,6 +186,7 @@ Each lane runs at one cell a cycle.
 Twelve lanes give 12 cells a cycle, which is 54 LLRs at 4.5 bits and 42 at 3.5 bits.
 That needs 0.75 ingress beats a cycle (16 cells a beat) and 0.84 egress beats (64 LLRs a beat) at 4.5 bits.
 The sustained 4.5-bit workload must reach at least 4.41 LLRs per lane-cycle (98% of the 4.5 peak).
+The goal is measured with codewords of 16 groups, because short codewords are limited by the egress (section Throughput).
 
 =======================  =====  =========================================================
 unit                     level  function
@@ -211,6 +213,11 @@ Because groups arrive 1.5 a cycle and each lane takes one every eight cycles, la
 
 A lane has one holding register for a waiting group.
 The top never sends a lane a group while that register is full.
+Dispatch issues at most two groups a cycle, and a second group only together with the first.
+A lane is given a group only if its holding register is empty or is being taken in that cycle, and no group is already on its way to it.
+Dispatch follows the engine's take rule cycle for cycle for this, counting only stall-free cycles (cycles in which the ``stall`` pin is low).
+Groups to one lane are therefore at least 8 stall-free cycles apart.
+Lanes of the same parity within one engine share one 48-bit group register at the top, and each lane captures ``cell_group`` only with its own ``cell_valid``.
 
 Lane pipeline
 -------------
@@ -221,6 +228,9 @@ The forward recursion takes one digit step a cycle.
 At step ``c`` it writes ``alpha[c-1]`` to the 32x46 register file and the record of cell ``c`` to the 64x64 register file.
 The backward recursion runs over the previous group in reverse cell order, reading both register files.
 The combiner forms the wide LLRs, a stage of its own clips them, and the output register drives the ``llr_`` pins.
+For the low-bit LLRs the combiner saturates the differences between the best paths through each digit at 31 either way.
+Beyond that, a record difference of at most 15 on either side changes neither the order of the terms nor the saturated LLR, so the saturation is exact.
+The wide LLRs enter the clip stage saturated to 5 bits (``[-15, +15]``), which changes no clipped value.
 
 The forward pass of group ``n`` overlaps the backward pass of group ``n - 1``, so a lane that is fed without gaps gives one cell of LLRs a cycle.
 The backward pass of a group starts at least two cycles after the forward pass's last write of that group.
@@ -232,6 +242,9 @@ One digit step a cycle with no interleaving of groups means the loop cannot be p
 The first RTL writes it plainly.
 The restructured loop computes the compares from the operands in parallel with the adds and keeps every register.
 It must be proved equivalent to the first frozen RTL with registers matched, and must meet setup with no timing exception.
+A mask zeroes the state register at step 0 of the forward pass and at cell 7 of the backward pass, so an unknown value from a table that was never written cannot carry into the next group.
+The backward pass rebuilds the branch metrics from the record as 255 minus each offset.
+This shifts every path through a cell by the same amount and leaves the LLRs unchanged.
 
 Every macro output is registered before any logic, and every macro input comes from a flop through at most one multiplexer.
 
@@ -253,14 +266,42 @@ The stall freezes both passes together and keeps that distance.
 Stall and partition boundary
 ----------------------------
 
-The egress requests a stall when it cannot take more LLRs.
+The egress requests a stall (``stall_req``) when a lane's next group could overwrite one that the egress has not yet read, and while its buffer drains.
 The request is registered at the top (``stall_top``, which drives every engine's ``stall`` pin) and again at the engine pin (``stall_q``).
 The lane registers hold at every edge while ``stall_q`` is 1, by clock-gate enables.
-The egress holds a flop skid of at least four beats for the outputs still in flight (first figure, three register stages from request to frozen lane).
+If the ``stall`` pin rises in cycle ``n``, ``llr_valid`` can still be high in cycles ``n`` and ``n + 1`` and is 0 from ``n + 2`` until the stall ends.
+If the pin is first low again in cycle ``m``, LLRs can resume in ``m + 2``.
 
+Both register files run on the lane's stalled clock, so a read held by a stall is not overwritten.
+The table macro has a clock gate of its own, open when the lane is not stalled, during reset and for broadcast writes, and a lane has three clock gates in all.
 The table write path (``table_`` pin registers, fan-out stage and macro write) and the holding register are never stalled.
 Both stall flops reset to 0, and every stall-driven gate enable is forced on during reset, because otherwise a core reset under a stall would never reach the lane registers.
 The cycle-level rules of the engine boundary are given in the Daisywheel-SDM Interface, section Boundary contract.
+
+Egress stall rule
+-----------------
+
+The egress has one slot per lane, with a register for cells 7 to 1 of the group being assembled and a register for the completed group, which the group enters when its cell 0 arrives.
+``stall_req`` is high while any completed group has waited 3 cycles unread, or while the egress buffer drains (section Codeword buffers).
+A lane delivers at most one group in eight cycles, and the rule freezes it one cycle before it could overwrite the slot.
+
+=========  ======================================================================
+cycle      event
+=========  ======================================================================
+``w``      cell 0 of a group arrives, and the completed register loads at the end of the cycle
+``w + 1``  the packer normally reads the group
+``w + 4``  the group has waited 3 cycles unread, and ``stall_req`` is high
+``w + 5``  ``stall_top`` is high at the engine pins
+``w + 6``  ``stall_q`` is high, and the lane's last ``llr_valid`` pulse can occur
+``w + 7``  ``llr_valid`` is 0, which is the cycle of margin
+``w + 8``  earliest cell 0 of the lane's next group
+=========  ======================================================================
+
+A stall on the occupancy of the four-beat output skid, as first planned, does not cover codewords of one to three groups.
+Each codeword starts on a new beat and the packer takes one group or one pair of groups a beat, so for these the packer is the bottleneck, not the output.
+The skid never fills, no stall is raised, and a lane's next group can overwrite a completed group that has not been read.
+The four-beat skid therefore covers output backpressure only.
+An assertion in every slot checks that no completed group is overwritten, and ``llr_tag`` is used only by the egress's assertions.
 
 Codeword buffers
 ----------------
@@ -281,6 +322,45 @@ It holds LLR nibbles only, so a flop FIFO of codeword ends (buffer address of th
 The FIFO has 8 entries, and the egress writes no further beat into the macro while it is full, so the macro never holds more codeword ends than the FIFO records.
 Sizing the FIFO for the macro instead would take 128 entries, since every codeword takes at least one beat.
 
+At the ingress, groups bypass the macro through an 8-group queue while the macro is empty.
+When the queue is full, beats go into the macro with ``s_axis_tready`` still high, and ``s_axis_tready`` falls once 254 beats are held (the macro peaks at 256 with the beats already in flight).
+As soon as the queue has room for a read, reads have priority, and ``s_axis_tready`` stays low until the macro and its 4-cycle read pipeline are empty.
+The lanes take 0.75 beats a cycle at full rate, so a source that always has data sees ``s_axis_tready`` low about 25% of the time.
+The mode and ``enable`` are read from ``CONTROL`` at the edge that accepts a codeword's first beat.
+
+At the egress, the packer takes completed groups in stream order, one or two to a beat, guided by a 64-entry group-last FIFO that dispatch fills as it issues groups.
+Dispatch may issue in a cycle in which the egress's registered room flag is high, which it is when the FIFO entries plus the previous cycle's pushes number at most 62, so two pushes always fit.
+The flag is low during reset and in the first cycle after it.
+Beats then pass a four-beat skid and the output register.
+``m_axis_tvalid`` rises 3 cycles after the ``llr_valid`` pulse of cell 0 of the last group that a beat needs, and 4 cycles after it when the even group of a pair waits one cycle for its partner.
+
+A beat goes into the egress macro only after ``m_axis_tvalid`` has been high with ``m_axis_tready`` low for 8 consecutive cycles while a beat waits in the skid.
+This delay keeps short ``tready`` gaps out of the macro.
+Without it a toggling ``tready`` gave 63% of the output bound in the egress's own runs, and with it 99%.
+Once the buffer is in use, every beat passes through it in order as two macro words.
+As soon as the output can move, only reads are made and ``stall_req`` is held until the macro is empty, at one beat every 2 cycles.
+If word 0 of a beat finds the output register still full, it is dropped and read again.
+The buffer holds at most 128 beats and 8 codeword ends, and at either limit no beat enters and the lanes stall through the slot rule.
+
+Throughput
+----------
+
+Every codeword starts on a new beat, and the packer forms one beat from one group or from a pair, so short codewords are limited by the beat rate and not by the lanes.
+The egress's own runs with ``m_axis_tready`` high give these rates in LLRs per lane-cycle.
+
+=====================  =========  =========
+groups per codeword    4.5 bits   3.5 bits
+=====================  =========  =========
+1                      2.45       1.91
+3                      3.00       3.50
+5                      4.19       3.50
+6 or more              4.50       3.50
+=====================  =========  =========
+
+Codewords of fewer than six groups cannot reach the 4.41 goal at 4.5 bits.
+The workload bench run sends 96 back-to-back codewords of 16 groups at 4.5 bits with ``m_axis_tready`` high.
+It counts the LLRs after the first egress beat over the cycles between the first and the last beat, and measured 54.04 LLRs a cycle (4.504 per lane-cycle), and 53.99 after a period of backpressure.
+
 Table sets
 ----------
 
@@ -293,18 +373,45 @@ The broadcast writes every lane's table through the ``table_`` port, and all twe
 
 The ``s_axis_tuser`` of a codeword's first beat selects its set, and the set and its mode (from ``CONTROL``) are latched there for the whole codeword.
 The top keeps the number of the set loaded in the lanes with a valid bit, cleared by reset and by any write to that set.
+Only a codeword's first group is checked against the loaded set and its valid bit.
 A codeword whose set is not the loaded, valid one waits until every lane has done its last lookup of the old set, and the broadcast then rewrites every lane's table.
+In each engine, ``table_write`` may rise at the pin from the 9th stall-free cycle after the last group sent to any of its lanes.
+The engine takes a group from the cycle after the last table write, and dispatch resumes when the broadcast flag falls, 2 cycles after the last table write leaves the top.
 The backward passes and the egress go on during the broadcast.
 
-A set change costs the 64 broadcast cycles plus the drain of the last old-set lookups and the broadcast pipeline.
-The first figure is about 80 clk cycles in which no lane starts a lookup, which is about 120 group slots at twelve lanes.
-A stream that changes set every ``N`` groups then runs at about ``N / (N + 120)`` of full rate.
-The tables bench run prints the measured cost, and that figure replaces this one.
+With idle lanes, the first group of a codeword that needs a new set is issued 76 cycles after its first beat is accepted, against 3 cycles with no change, so a change adds 73 cycles.
+With busy lanes it also adds the drain of the last old-set lookups, at most 18 stall-free cycles, and any stalled cycles during the drain.
+At 1.5 groups a cycle a change of ``C`` cycles costs about ``1.5 C`` group slots, so a stream that changes set every ``N`` groups runs at about ``N / (N + 1.5 C)`` of full rate.
+The tables bench run alternates two sets with codewords of 8 groups and measures 81 cycles a change.
+Codewords of 16 groups that alternate between two sets run at 5.4 LLRs a cycle, a tenth of full rate.
 
 A window write is a read-modify-write of one 128-bit macro word, since the macro has no write mask.
 Every table write is held while a broadcast runs, because a write to set ``s ^ 1`` would use macro ``s ^ 1``, which the broadcast of set ``s`` reads.
 Each set has a busy bit, and a write to a busy set waits, so a codeword in flight never sees a half-written table.
+A set is busy while any of its accepted codewords still has groups to issue, or while it is loaded and any lane still has lookups left.
 The outcomes at the ports are given in the Daisywheel-SDM Interface, section Where requests meet.
+
+Cell counts
+-----------
+
+The engine synthesizes to 19,336 cells at three lanes.
+In the flat synthesis a lane is about 6,520 cells.
+
+=======================  ======
+unit                     cells
+=======================  ======
+``llr_combiner``         1,975
+``branch_metric``        1,765
+``backward_recursion``   985
+``level_lookup``         828
+``forward_recursion``    815
+=======================  ======
+
+The top synthesizes to about 26,000 to 28,800 cells, up to 2.4 times the 12,000 first counted for it, and the egress accounts for about 17,800 to 20,400 of them.
+Most of the excess is egress storage.
+In the egress's own synthesis the twelve slots take 7,440 cells, the packer 4,185, the output stage with skid and buffer control 5,036 and the group-last FIFO 550.
+The flops keep their polarity for equivalence checking and scan, so every flop with only a QN output needs an inverter.
+These inverters are about 5,400 of the egress cells and about 5,700 of the engine cells.
 
 Memories
 ========
@@ -354,6 +461,9 @@ Every register other than the synchronizer flops uses a synchronous reset, becau
 The core reset then runs through a distribution pipeline of two registers, whose second stage drives every engine's ``rst`` pin.
 Each engine registers ``rst`` once at its pin (``rst_q``), and the top's own core logic takes its reset (``core_rst``) from one more register after the same stage.
 The top and every engine therefore leave reset on the same ``clk`` edge.
+``core_rst`` and every ``rst_q`` rise 5 ``clk`` edges after ``rst_n`` falls and fall 5 edges after it rises, or 6 when the synchronizer samples the edge late.
+The flag that holds off control accesses to the core (``core_in_reset``) rises 2 cycles before ``core_rst`` and falls with it.
+``ctrl_rst`` follows ``ctrl_rst_n`` by 2 ``ctrl_clk`` edges each way.
 
 A core reset alone empties the engines and both codeword buffers, drops every group in flight and clears the loaded-set valid bit, the counters and ``STATUS``.
 It holds ``s_axis_tready`` and ``m_axis_tvalid`` low.
@@ -362,31 +472,33 @@ An access that was accepted before the reset is completed after it.
 
 A control reset alone returns the control registers to their reset values and holds every AXI4-Lite ready signal low.
 The core then sees ``enable`` at 0, takes no new codeword, and finishes the groups already accepted.
-A core request that was under way when the control side was reset is finished by the core, and the control side starts no new request until the core has dropped its acknowledge.
+A core request that a control reset withdraws is dropped unless its macro access has already started, and it is never acknowledged.
+An acknowledge that came late would otherwise answer a new request made after the reset.
 
 Neither reset changes the contents of a table-set macro.
 
 Minimum reset lengths
 ---------------------
 
-Each reset must be asserted long enough that the logic behind it is in reset before the reset input is released.
-From a random start state that means flushing every synchronizer and pipeline stage.
-
-==========================================================  =========  ==============
-stage                                                       ``rst_n``  ``ctrl_rst_n``
-==========================================================  =========  ==============
-sampling of an asynchronous edge                            1          1
-two-flop synchronizer                                       2          2
-distribution pipeline                                       2          0
-``rst_q`` in the engine, ``core_rst`` in the top            1          0
-edge that clears the registers behind it                    1          1
-second edge in reset, seen by ``ctrl_clk`` on either phase  1          0
-minimum length, in cycles of the reset's own clock          8          4
-==========================================================  =========  ==============
-
 ``rst_n`` must be low for at least 8 ``clk`` cycles and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles.
-The core leaves reset 5 or 6 ``clk`` edges after ``rst_n`` rises, so ``s_axis_tready`` can rise from the sixth or seventh edge (first figure).
-These lengths follow the reset structure above, and any register added to either reset path adds one cycle to its length.
+
+The synchronizer and the distribution registers pass the reset level on, so a reset need not be long enough to flush them.
+It must be sampled low by the synchronizer, and the reset it produces must then last one cycle, because one cycle of ``core_rst``, ``rst_q`` or ``ctrl_rst`` clears every register behind it.
+A register added to either path delays the reset by a cycle but does not lengthen it.
+
+=====================================================  ==============  ==============
+cycles of the reset's own clock                        ``rst_n``       ``ctrl_rst_n``
+=====================================================  ==============  ==============
+edges from the input to the reset of the logic         5 or 6          2
+reset that clears the logic                            1               1
+low time that gives a certain sample and that reset    2 to 3          2
+specified minimum                                      8               4
+margin                                                 5               2
+=====================================================  ==============  ==============
+
+With one cycle of ``core_rst``, ``core_in_reset`` is high for at least 3 ``clk`` cycles, so ``ctrl_clk`` sees it on either phase.
+``s_axis_tready`` rises at the 6th ``clk`` edge after ``rst_n`` rises, or the 7th with a late sample.
+The bench, which drives inputs on falling edges, has its first beat after a core reset accepted at the 8th rising edge after ``rst_n`` rises.
 
 Modes and scan
 ==============
@@ -396,6 +508,15 @@ Full scan is inserted after synthesis.
 Each clock domain has chains of its own, so no chain needs a lockup latch.
 Each engine has two chains, and the top joins them with four chains of its own at twelve scan ports, in the order given in the Daisywheel-SDM Interface, section Top ports.
 Clock gates are integrated clock-gate cells behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+The scan flop has only a QN output, so each stage inverts the shifted data.
+
+=======================  =======================  =============================================
+chain                    flops                    content
+=======================  =======================  =============================================
+engine, 0 and 1          2,481 each               south and north half, from and to the east edge
+top, 8, 9 and 10         2,692, 2,692 and 2,691   ``clk`` flops of the top
+top, 11                  101                      ``ctrl_clk`` flops of the top
+=======================  =======================  =============================================
 
 Floorplan and clocking
 ======================
@@ -403,33 +524,56 @@ Floorplan and clocking
 Strip
 -----
 
-The die is a strip of 700 by 140 um (5:1) with its long edges east to west.
+The chip floorplan allows the block a strip of 700 by 140 um with its long edges east to west.
+The die as laid out is 709.45 by 142.56 um (4.98:1), because the partitions grew (section Partition).
 The partitions stand in one row, ``u_engine_0`` and ``u_engine_1`` west of the centre and ``u_engine_2`` and ``u_engine_3`` east of it.
 The east pair is mirrored about the vertical axis, so the same partition pins face the centre on both sides.
-The two partitions of each pair are separated by a plain channel of at most 10 um.
+The two partitions of each pair are separated by a plain routing channel without rows.
 
-===============================  ==========
+===============================  ======================================
 item                             width (um)
-===============================  ==========
-four partitions                  4 x 124 = 496
-two channels                     2 x 10 = 20
-centre region                    165
-west-edge strip and margins      19
-strip                            700
-===============================  ==========
+===============================  ======================================
+margins                          2 x 1.08 = 2.16
+west-edge strip                  17.28
+four partitions                  4 x 126.36 = 505.44
+two channels                     2 x 9.72 = 19.44
+centre region                    6 x 16.72 + 4 x 16.2 = 165.12
+core, rounded to 13,098 sites    707.29
+die                              709.45
+===============================  ======================================
 
-The centre region holds the six 256x128 macros as three back-to-back pairs standing north to south, with their pins facing the logic channels.
-Three pairs take ``3 x 2 x 16.72 = 100 um`` of its width, and the 84 um macros leave 28 um bands at the north and south edges.
-Ingress logic is placed in the north band next to the ingress pins, and egress logic in the south band next to the egress pins.
-The centre region is centred on the strip (268 to 433 um from the west edge) and lies inside the middle third of each long edge (233 to 467 um), where the ingress and egress pins are placed.
-The 151 ingress pins and 291 egress pins each have 233 um of edge, a pitch of at least 0.8 um.
-Control, clocks, resets and scan enter on the west edge, and the AXI4-Lite port registers stand in the west-edge strip.
-Top wires cross the partitions on M6 and M7.
+The height follows from the centre region, whose 84 um macros stand between a 32.4 um egress band to the south and a 24.0 um ingress band to the north.
+That makes a core of 140.40 um (520 rows), and the die is 142.56 um with its margins.
+
+==============  ========  ===========  ===========
+partition       x (um)    y (um)       orientation
+==============  ========  ===========  ===========
+``u_engine_0``  18.36     4.608        R0
+``u_engine_1``  154.44    4.608        R0
+``u_engine_2``  445.93    4.608        MY
+``u_engine_3``  582.01    4.608        MY
+==============  ========  ===========  ===========
+
+The partitions are centred in height on the M4 pitch (0.048 um), so that their pins stay on the top's tracks.
+The top was laid out from partition outlines of 126.36 by 133.38 um, the partition core.
+The partition floorplan places a 1.08 um ring around that core, and with it each partition is 128.52 by 135.54 um and the die 718.09 um long.
+
+The centre region runs from 280.80 to 445.93 um and holds the six 256x128 macros as three back-to-back pairs standing north to south, between four logic channels of 16.2 um.
+From west to east they are table 0 (R0), table 1 (MY), the ingress buffer (MX), the egress buffer (MY), table 2 (R0) and table 3 (MY), all at y = 33.48 um, so every pin edge faces a logic channel.
+The ingress buffer is flipped north to south to bring its read data up to the ingress band.
+Ingress logic is placed in the north band next to the ingress pins, and egress logic in the wider south band next to the egress pins.
+
+The ingress pins are on the north edge and the egress pins on the south edge, on M5, all between 282.8 and 443.9 um from the west edge.
+That lies inside the middle third of each long edge (236.5 to 473.0 um).
+The 151 ingress pins and 291 egress pins share 161.1 um of edge, a pitch of about 0.55 um.
+Control, clocks, resets and scan enter on the west edge on M4, and the AXI4-Lite port registers and the reset synchronizers stand in the west-edge strip.
+The top routes on M2 to M7, and over the partitions on M6 and M7 only.
 
 Partition
 ---------
 
 Utilization counts standard cells and macros over the core area, and its target is 54% in each partition.
+The plan sized the partition from the expected cell count.
 
 =========================================  ============================================
 item                                       area (um2)
@@ -441,25 +585,46 @@ total                                      8,797
 core area at 54%                           8,797 / 0.54 = 16,290
 =========================================  ============================================
 
-The strip height allows 131 um with 4.5 um at each long edge, so a partition is 124 by 131 um (16,244 um2, 54.2%).
-Its lanes are columns of ``124 / 3 = 41.3`` um.
+The placed cells, taps and macros came to 9,073 um2 before the port buffers, which needs 16,800 um2 of core at 54%.
+The planned core of 124.2 by 131.22 um would have been at 55.7%, so the core was grown to 2,340 sites by 494 rows (126.36 by 133.38 um, 16,854 um2, 53.8%).
+Its lanes are columns of ``126.36 / 3 = 42.12`` um.
 Each lane is walled in by its own macros, the table at one end and the two register files at the other.
 The lane logic between them is placed from the data flow, with the forward loop at the forward-metric macro's write pins and the backward loop at both register files' read pins.
 All macro pins are on one vertical edge on M4, and every macro faces its lane logic.
 
-A table is 33.25 um wide and leaves an 8 um strip in its column, which cannot route its 393 signal nets.
-The tables are therefore staggered between adjacent columns (or mirrored), so that each table pin edge faces at least 12 um of open logic.
+A table is 33.25 um wide and leaves a strip of under 9 um in its column, which cannot route its 393 signal nets.
+The tables are therefore staggered between adjacent columns (or mirrored), so that each table pin edge faces open logic.
+
+======  =========================================================  ================================================
+lane    table (64x256)                                             register files
+======  =========================================================  ================================================
+0       south-west corner, R180, pins east                         north-west corner, MY
+1       north, flush with the column's west side, MY, pins east    south centre, MX
+2       south-east corner, MX, pins west                           north-east corner, 64x64 R0 facing west, 32x46 MY facing east
+======  =========================================================  ================================================
+
+Every macro pin edge faces at least 12.6 um of open logic.
+Macros have a 2 um halo, and tap cells are placed every 25 um.
 The floorplan must be proved by a global route with no overflow before any placement tuning.
 
-The partition pins are on the edge that faces the centre, on M4.
-An engine has 355 input pins at three lanes (150 ``cell_``, 199 ``table_``, clock, reset, stall and scan) and 92 outputs, about 0.29 um of edge per pin on 131 um.
+The partition pins are all on the east edge of the partition's own frame, which faces the centre, on M4.
+An engine has 355 input pins at three lanes (150 ``cell_``, 199 ``table_``, clock, reset, stall and scan) and 92 outputs, about 0.30 um of edge per pin on 133.38 um.
 The inputs are registered at the pins, and the table row is fanned out to the lanes through one pipeline stage.
 
 Power
 -----
 
-Each partition has M1 rails, M3 and M5 straps, and supply pins on M5.
-The top adds M6 and M7 straps.
+========  ==============================  ============  ===========  ==================
+level     layer                           width (um)    pitch (um)   use
+========  ==============================  ============  ===========  ==================
+engine    M1, M2                                                     rails
+engine    M3                              0.09          10.8         straps
+engine    M5                              0.12          5.4          straps, supply pins
+top       M6, M7                          0.288         10.8         straps, supply pins on M7
+========  ==============================  ============  ===========  ==================
+
+The macros bring their supply on M4 rails, which the M5 straps cross with vias.
+The partitions join the top grid from their M5 straps to its M6 straps.
 The static IR-drop limit of 3% per rail is shared out as 1.5% for the top grid and 1.5% for each partition, since the drops of the two levels add.
 Macro power is 2.5 mW per 64x256 or 256x128 macro and 1 mW per 64x64 or 32x46 macro, which is 13.5 mW per partition at three lanes and 15 mW for the top.
 Cell power comes from the activity of the sustained workload run.
@@ -467,10 +632,11 @@ Cell power comes from the activity of the sustained workload run.
 Clock
 -----
 
-``clk`` enters on the west edge and runs on an M7 trunk of about 350 um to a root at the strip centre.
-Balanced branches run from the root to the top region and to each partition's clock pin.
+``clk`` enters on the west edge, where a root buffer drives the branch of ``u_engine_0``.
+A trunk runs from it across the west pair of partitions to a buffer at the centre, which drives the top's tree and the other three partitions.
+The trunk is on M6, because M6 is the horizontal layer in ASAP7 and M7 the vertical one.
 The top allows for the insertion delay given in each partition's timing view.
-SRAM clock pins are on the register tree, with no separate macro tree.
+Every memory's clock pin is on the nearest register leaf, with no separate macro tree.
 ``ctrl_clk`` drives the west-edge strip and the control side of the core request, and it is balanced against ``clk`` at the crossing registers, because those paths are timed as synchronous.
 
 Timing targets and budgets
@@ -482,11 +648,11 @@ item                         target
 setup corner                 SS, 0.63 V, 100 C, 5% OCV
 hold corners                 SS and FF, 5% OCV
 ``clk``                      1.111 ns (900 MHz)
-``ctrl_clk``                 2.222 ns (450 MHz)
+``ctrl_clk``                 2.222 ns (450 MHz), high from 0 to 1.111 ns
 shift mode                   10 ns on every clock
 setup uncertainty            33 ps
 hold uncertainty             8 ps
-macro arcs                   10% derate, and 1.5 at the slow corner
+macro arcs                   late 1.65 (1.10 x 1.5) and early 0.90 at SS, 1.10 and 0.90 elsewhere
 SLVT cells                   at most 35% of cells, LVT unrestricted
 timing exceptions            none on the lane loops, a written reason for any other
 ===========================  ==================================================
@@ -501,7 +667,10 @@ interface           clock         budget (ps)  left inside the block after uncer
 ``s_axil_``         ``ctrl_clk``  1,100        1,089
 ==================  ============  ===========  ==============================================
 
-The partition budgets give the top 60% of the period on each side of an engine pin, so the engine's constraints carry an input and output delay of 667 ps.
+The scan ports have a budget of 100 ps outside the block in functional mode, where nothing samples them and the chains of the east partitions cross the strip, and 500 ps in shift mode.
+``rst_n`` and ``ctrl_rst_n`` are timed to their synchronizers with a maximum delay of 1,111 ps that ignores clock latency, and are not checked for hold.
+
+The partition budgets give the top 60% of the period on each side of an engine pin, so the engine's constraints carry an input and output delay of 667 ps (minimum 0), with a BUFx4 driving every input and 4 fF on every output.
 The engine keeps 444 ps, which its pin registers need only in part.
 The top's 667 ps covers the broadcast, group distribution, stall and reset wires of up to half the strip on M6 and M7.
 This split is to be confirmed by flat timing across the hierarchy.
@@ -518,6 +687,7 @@ For a wide high-bit LLR ``x``, the scaled value is ``x - x/4`` rounded half up::
 ``y`` is then clipped to ``[-7, +7]`` like every other LLR.
 In two's complement the division is an arithmetic shift right by two.
 Low-bit LLRs are not scaled.
+The wide LLRs reach the clip stage saturated to ``[-15, +15]``, and every ``x`` with ``|x| >= 9`` gives 7 or -7 after scaling and clipping, so the scaling is exact on the saturated values.
 
 ====  ===  ========
 x     y    clipped
