@@ -13,6 +13,10 @@ set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
+# The report file is written only where congestion remains, so an old one
+# is removed first.
+file delete -force $out/5_groute_congestion.rpt
+
 # The clock nets are still single nets of over a thousand sinks each. The tree
 # replaces them, so they are left out of this route.
 global_route -skip_large_fanout_nets 1000 -congestion_iterations 100 -congestion_report_file $out/5_groute_congestion.rpt -verbose

@@ -42,6 +42,11 @@ set scan_pin_edge east
 set scan_band 10
 source flow/scan_stitch.tcl
 
+# port buffers
+# Every port that switches meets a buffer of its own, so that the top sees one
+# known load and drive at each pin.
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -13,13 +13,30 @@ foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+# Repair stages load the slow and the fast corner together (FLOW_CORNERS), so
+# that setup is repaired at the one and hold at the other. The derates then
+# follow the slow corner, which only adds to the macro arcs at the fast one.
+set corner_roles [list $corner_role]
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corner_roles $::env(FLOW_CORNERS)
 }
-foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+set corner_option {}
+if {[llength $corner_roles] > 1} {
+    define_corners {*}$corner_roles
+}
+foreach role $corner_roles {
+    set corner [dict get {slow SS typical TT fast FF} $role]
+    if {[llength $corner_roles] > 1} {
+        set corner_option [list -corner $role]
+    }
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macro_masters {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+    }
 }

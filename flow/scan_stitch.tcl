@@ -71,17 +71,42 @@ proc stitch_chain {block chain flops report} {
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} {
         $scan_out disconnect
-        foreach iterm [$old_net getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_tie_off $old_net
     }
     $scan_out connect $previous
+}
+
+# Synthesis drives a tied output through a buffer. Once the port has left the
+# net, the buffer and tie cells that fed only it go too, with their nets. A net
+# left with the port's name would be read as the port's in the DEF, as a
+# second driver.
+proc remove_tie_off {net} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            return
+        }
+        set driver [$iterm getInst]
+    }
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set inputs {}
+    if {$driver ne "NULL"} {
+        if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+            return
+        }
+        foreach iterm [$driver getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_tie_off $input
+    }
 }
 
 # columns of one sub-band in a serpentine, in the order the columns are given

@@ -4,7 +4,8 @@ read_db $out/2_floorplan.odb
 # scan flops
 # Each DFFHQN becomes the SDFH of the same drive and threshold. The SDFH has
 # QN only, like the DFFHQN, so the functional polarity is unchanged. SI stays
-# open until the chains are stitched by location after placement.
+# open until the chains are stitched by location after placement. A flop keeps
+# the placement group of the floorplan.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
@@ -21,8 +22,12 @@ foreach inst [$block getInsts] {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set inst_name [$inst getName]
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $scan_master $inst_name]
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$inst findITerm $pin] connect $net

@@ -16,6 +16,13 @@ name = "shift"
 sdc = ["constraints/engine.sdc"]
 vars = { MODE = "shift" }
 
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
@@ -27,6 +34,10 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
