@@ -63,9 +63,17 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 
 # scan
-set_input_delay {*}$core_side -max 500 [get_ports scan_in*]
+# The tester drives and samples the scan ports only while the chains shift.
+# In functional mode they carry nothing that is used, but they stay timed
+# within one core cycle, with a small outside share, because the chains of the
+# east engines cross the whole strip to the west edge.
+set scan_budget 500
+if {$mode eq "func"} {
+    set scan_budget 100
+}
+set_input_delay {*}$core_side -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
 
 # ingress from the flash channel fabric

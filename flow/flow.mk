@@ -95,3 +95,146 @@ $(ENGINE_DIR)/congestion.png: $(ENGINE_DIR)/4_place.odb flow/image.tcl
 	$(call image,$(ENGINE_DIR)/4_place.def,$@,IMAGE_CONGESTION=1)
 
 images-engine: $(ENGINE_DIR)/floorplan.png $(ENGINE_DIR)/placement.png $(ENGINE_DIR)/congestion.png
+
+# clock tree, with setup repaired at the slow corner and hold at the fast one
+$(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/4_place.odb content-check
+	$(call hashes,$(ENGINE_DIR)/4_place.def flow/engine_cts.tcl tools/hooks/clock_tree.tcl $(LAYOUT_COMMON))
+
+$(ENGINE_DIR)/6_cts.odb: export FLOW_CORNERS = slow fast
+$(ENGINE_DIR)/6_cts.odb: $(ENGINE_DIR)/cts.inputs
+	$(call lay_out,flow/engine_cts.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/6_cts.log)
+
+cts-engine: $(ENGINE_DIR)/6_cts.odb
+
+# global and detailed route
+$(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/6_cts.odb content-check
+	$(call hashes,$(ENGINE_DIR)/6_cts.def flow/engine_route.tcl $(LAYOUT_COMMON))
+
+$(ENGINE_DIR)/7_route.odb: export FLOW_CORNERS = slow fast
+$(ENGINE_DIR)/7_route.odb: $(ENGINE_DIR)/route.inputs
+	$(call lay_out,flow/engine_route.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/7_route.log)
+
+route-engine: $(ENGINE_DIR)/7_route.odb
+
+# repair on the routed design, fill and the final database
+$(ENGINE_DIR)/finish.inputs: $(ENGINE_DIR)/7_route.odb content-check
+	$(call hashes,$(ENGINE_DIR)/7_route.def flow/engine_finish.tcl tools/hooks/routed_repair.tcl tools/hooks/route_check.tcl $(LAYOUT_COMMON))
+
+$(ENGINE_DIR)/final/engine.odb: export FLOW_CORNERS = slow fast
+$(ENGINE_DIR)/final/engine.odb: $(ENGINE_DIR)/finish.inputs
+	$(call lay_out,flow/engine_finish.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/8_finish.log)
+
+finish-engine: $(ENGINE_DIR)/final/engine.odb
+
+# GDS, with the fake memories left empty because they have no layout
+ENGINE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(ENGINE_MACROS)))
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(ENGINE_DIR)/gds.inputs: $(ENGINE_DIR)/final/engine.odb content-check
+	$(call hashes,$(ENGINE_DIR)/final/engine.def flow/gds.py)
+
+$(ENGINE_DIR)/final/engine.gds: $(ENGINE_DIR)/gds.inputs
+	klayout -zz -r flow/gds.py -rd in_def=$(ENGINE_DIR)/final/engine.def -rd out_gds=$@ -rd top=engine \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ENGINE_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+		-rd empty="fake.*" > $@.log 2>&1
+
+gds-engine: $(ENGINE_DIR)/final/engine.gds
+
+# abstract and timing views for the top, each corner in a session of its own
+$(ENGINE_DIR)/views.inputs: $(ENGINE_DIR)/final/engine.odb content-check
+	$(call hashes,$(ENGINE_DIR)/final/engine.def flow/engine_views.tcl $(LAYOUT_COMMON))
+
+$(ENGINE_DIR)/views/engine_%.lib: $(ENGINE_DIR)/views.inputs
+	NO_DRIVING_CELL=1 SIGNOFF_ROLE=$* \
+		$(call lay_out,flow/engine_views.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/9_views_$*.log)
+
+$(ENGINE_DIR)/views/engine.lef: $(ENGINE_DIR)/views/engine_slow.lib
+
+views-engine: $(ENGINE_DIR)/views/engine.lef $(ENGINE_DIR)/views/engine_slow.lib \
+	$(ENGINE_DIR)/views/engine_typical.lib $(ENGINE_DIR)/views/engine_fast.lib
+
+engine: gds-engine views-engine
+
+.PHONY: cts-engine route-engine finish-engine gds-engine views-engine engine
+
+# top level
+# The engine enters the top as its abstract and timing views. ENGINE_VIEWS can
+# point at views written from an earlier engine stage while the engine closes.
+ENGINE_VIEWS ?= $(ENGINE_DIR)/views
+DEMAPPER_VIEWS := $(ENGINE_VIEWS)/engine.lef $(ENGINE_VIEWS)/engine_slow.lib
+DEMAPPER_LAYOUT := flow/libraries.tcl flow/demapper_views.tcl $(DEMAPPER_SDC) tools/tools.mk flow/flow.mk
+demapper_lay_out = ENGINE_VIEWS=$(ENGINE_VIEWS) $(call lay_out,$(1),$(DEMAPPER_DIR),$(DEMAPPER_DIR)/synth/demapper.v,$(2))
+
+.PHONY: floorplan-demapper place-demapper groute-demapper cts-demapper route-demapper gds-demapper images-demapper
+
+$(DEMAPPER_DIR)/floorplan.inputs: $(DEMAPPER_DIR)/synth/demapper.v content-check
+	$(call hashes,$(DEMAPPER_DIR)/synth/demapper.v $(DEMAPPER_VIEWS) flow/demapper_floorplan.tcl flow/demapper_grid.tcl flow/scan_swap.tcl $(DEMAPPER_LAYOUT))
+
+$(DEMAPPER_DIR)/3_scan.odb: $(DEMAPPER_DIR)/floorplan.inputs
+	$(call demapper_lay_out,flow/demapper_floorplan.tcl,$(DEMAPPER_DIR)/2_floorplan.log)
+	$(call demapper_lay_out,flow/scan_swap.tcl,$(DEMAPPER_DIR)/3_scan.log)
+
+floorplan-demapper: $(DEMAPPER_DIR)/3_scan.odb
+
+$(DEMAPPER_DIR)/place.inputs: $(DEMAPPER_DIR)/3_scan.odb content-check
+	$(call hashes,$(DEMAPPER_DIR)/3_scan.def $(DEMAPPER_VIEWS) flow/demapper_place.tcl flow/scan_stitch.tcl $(DEMAPPER_LAYOUT))
+
+$(DEMAPPER_DIR)/4_place.odb: $(DEMAPPER_DIR)/place.inputs
+	$(call demapper_lay_out,flow/demapper_place.tcl,$(DEMAPPER_DIR)/4_place.log)
+
+place-demapper: $(DEMAPPER_DIR)/4_place.odb
+
+$(DEMAPPER_DIR)/groute.inputs: $(DEMAPPER_DIR)/4_place.odb content-check
+	$(call hashes,$(DEMAPPER_DIR)/4_place.def flow/demapper_groute.tcl $(DEMAPPER_LAYOUT))
+
+$(DEMAPPER_DIR)/5_groute.odb: $(DEMAPPER_DIR)/groute.inputs
+	$(call demapper_lay_out,flow/demapper_groute.tcl,$(DEMAPPER_DIR)/5_groute.log)
+
+groute-demapper: $(DEMAPPER_DIR)/5_groute.odb
+
+$(DEMAPPER_DIR)/cts.inputs: $(DEMAPPER_DIR)/4_place.odb content-check
+	$(call hashes,$(DEMAPPER_DIR)/4_place.def flow/demapper_cts.tcl $(DEMAPPER_LAYOUT))
+
+$(DEMAPPER_DIR)/6_cts.odb: export FLOW_CORNERS = slow fast
+$(DEMAPPER_DIR)/6_cts.odb: $(DEMAPPER_DIR)/cts.inputs
+	$(call demapper_lay_out,flow/demapper_cts.tcl,$(DEMAPPER_DIR)/6_cts.log)
+
+cts-demapper: $(DEMAPPER_DIR)/6_cts.odb
+
+$(DEMAPPER_DIR)/route.inputs: $(DEMAPPER_DIR)/6_cts.odb content-check
+	$(call hashes,$(DEMAPPER_DIR)/6_cts.def flow/demapper_route.tcl $(DEMAPPER_LAYOUT))
+
+$(DEMAPPER_DIR)/7_route.odb: export FLOW_CORNERS = slow fast
+$(DEMAPPER_DIR)/7_route.odb: $(DEMAPPER_DIR)/route.inputs
+	$(call demapper_lay_out,flow/demapper_route.tcl,$(DEMAPPER_DIR)/7_route.log)
+
+route-demapper: $(DEMAPPER_DIR)/7_route.odb
+
+# stream out
+# The routed DEF is merged with the cells' GDS and the engine's own GDS. No
+# memory of the kit ships a GDS, so their cells stay empty, in the engine too.
+ENGINE_GDS ?= $(ENGINE_DIR)/final/engine.gds
+DEMAPPER_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(abspath $(ENGINE_VIEWS)/engine.lef)
+
+$(DEMAPPER_DIR)/final/demapper.gds: $(DEMAPPER_DIR)/7_route.odb $(ENGINE_GDS) flow/gds.py
+	mkdir -p $(@D)
+	cp $(DEMAPPER_DIR)/7_route.def $(@D)/demapper.def
+	klayout -zz -r flow/gds.py -rd in_def=$(@D)/demapper.def -rd out_gds=$@ -rd top=demapper \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(DEMAPPER_LEFS)" -rd cell_gds="$(CELL_GDS) $(ENGINE_GDS)" \
+		-rd empty="fake.*" > $@.log 2>&1
+
+gds-demapper: $(DEMAPPER_DIR)/final/demapper.gds
+
+# pictures
+demapper_image = QT_QPA_PLATFORM=offscreen ENGINE_VIEWS=$(ENGINE_VIEWS) IMAGE_DEF=$(1) IMAGE_PNG=$(2) $(3) \
+	openroad -exit -no_splash flow/demapper_image.tcl > $(2).log 2>&1
+
+$(DEMAPPER_DIR)/floorplan.png: $(DEMAPPER_DIR)/3_scan.odb flow/demapper_image.tcl
+	$(call demapper_image,$(DEMAPPER_DIR)/2_floorplan.def,$@,IMAGE_POWER=1)
+
+$(DEMAPPER_DIR)/placement.png: $(DEMAPPER_DIR)/4_place.odb flow/demapper_image.tcl
+	$(call demapper_image,$(DEMAPPER_DIR)/4_place.def,$@)
+
+images-demapper: $(DEMAPPER_DIR)/floorplan.png $(DEMAPPER_DIR)/placement.png

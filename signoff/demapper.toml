@@ -2,12 +2,14 @@ include = "signoff/demapper.limits.toml"
 design = "designs/demapper.json"
 
 [vars]
-engine_views = "build/engine/views"
+layout = "build/demapper"
+engine = "build/engine"
+engine_report = "build/signoff/engine/report.json"
 
 [files]
-synth = "build/demapper/synth/demapper.v"
-def = "build/demapper/final/demapper.def"
-gds = "build/demapper/final/demapper.gds"
+synth = "$layout/synth/demapper.v"
+def = "$layout/final/demapper.def"
+gds = "$layout/final/demapper.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +27,10 @@ model = ["macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "engine"
-lef = "$engine_views/engine.lef"
-gds = "build/engine/final/engine.gds"
-lib = { slow = "$engine_views/engine_slow.lib", fast = "$engine_views/engine_fast.lib", typical = "$engine_views/engine_typical.lib" }
+lef = "$engine/views/engine.lef"
+gds = "$engine/final/engine.gds"
+lib = { slow = "$engine/views/engine_slow.lib", fast = "$engine/views/engine_fast.lib", typical = "$engine/views/engine_typical.lib" }
+report = "$engine_report"
 
 [[macro]]
 name = "fakeram7_64x256"
