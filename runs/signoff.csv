@@ -1,0 +1,19 @@
+name,figure,value
+engine,bench_cycles,1022
+engine,bench_lanes,12
+engine,bench_llrs_per_cycle,54.04
+engine,bench_llrs_per_cycle_after_backpressure,53.99
+engine,bench_llrs_per_lane_cycle,4.504
+engine,bench_set_change_cycles,81
+engine,cell_area_um2,3576.61
+engine,core_area_um2,16853.9
+engine,die_area_um2,17419.6
+engine,excepted_endpoints,0
+engine,exceptions,2
+engine,hold_slack_ns,0.007381
+engine,period_ns,1.111
+engine,power_mw,61.3364
+engine,setup_slack_ns,0.151483
+engine,synth_cells,19327
+engine,timed_endpoints,21982
+engine,wire_length_um,187028
