@@ -9,7 +9,7 @@ include checks.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 
-all: groute-engine images-engine
+all: engine images-engine
 
 # reference model against itself
 model-check:

@@ -8,24 +8,36 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the testbench are complete, and the engine is laid out through global placement and global route. The clock trees, detailed routing, GDS and the whole sign-off runs are open.
+The block is **not signed off**. The engine partition passes the whole sign-off run (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top level is routed, but its whole sign-off run has not passed. The RTL is not frozen yet, and the ECO has not been started. Open items stand in [signoff/pending](signoff/pending), and the runs and their records are in [runs/](runs/).
 
-TARGETS_TABLE
+| target (requirements sheet) | measured | source |
+|---|---|---|
+| core clock 900 MHz at SS, 5% OCV, 33/8 ps uncertainty | engine: setup +151 ps at SS, hold +7.4 ps at FF | engine sign-off, commit cd07f7a |
+| control clock 450 MHz, scan shift 100 MHz | both timed in every engine mode and corner; top not signed off | engine sign-off, commit cd07f7a |
+| port budgets 500 / 445 / 1,100 ps | constraints accepted by sign-off's sdc check at both levels | early sign-off in CI |
+| throughput 4.41 LLRs per lane-cycle | 4.504 (54.04 LLRs a cycle, 16-group 4.5-bit codewords) | bench run workload, commit cd07f7a |
+| SLVT at most 35% of cells | engine 0.5% | engine sign-off run |
+| utilization 54% per partition | engine 55.3% routed, 54.1% placed (open) | engine sign-off run |
+| channels between partitions at most 10 um | 9.72 um | top first pass, runs/top_first_pass.rst |
+| IR drop 1.5% per level (3% per rail) | engine 0.81%; top not measured | engine sign-off run |
+| layers: partition M1 to M5, top M1 to M7 | engine routed on M2 to M5; top on M2 to M7 | flow scripts |
+| about 24,000 cells per partition, 12,000 top cells | engine 19,327 synthesized, 24,077 placed; top 28,818 synthesized | engine sign-off; runs/top_first_pass.rst |
+| full scan with clock gating | engine 2 chains of 2,481 flops; top 12 chains, each flushed in simulation | make scan-shift-engine, scan-shift-demapper |
+
+Figures that involve the SRAMs rest on their typical-only timing view and the specification's power figures, so they are estimates.
 
 ## Building
 
 The project needs the machine's sign-off command `signoff`, Verilator, OpenROAD, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never committed.
 
+The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench and mutant checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs and the engine scan flush, with their fault cases.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference-model check, sign-off's lock, design and bench checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, and the early sign-off of both levels |
+| `make ci` | the test command |
+| `make engine` | the engine from RTL to routed database, GDS and views |
+| `make route-demapper gds-demapper` | the top level to routed database and merged GDS |
 | `make model-check` | the reference model against full-precision max-log (DR2) |
-| `make function` | sign-off's lock, design and bench checks on both levels |
-| `make place-engine`, `make groute-engine` | the engine flow up to the named stage |
+| `make function` | sign-off's lock, design, bench and mutant checks |
 | `make images-engine` | floorplan, placement and congestion pictures |
-
-The test command is `make ci`.
-
-## Open items
-
-Open sign-off items stand in [signoff/pending](signoff/pending) with their figures. Runs and their records are in [runs/](runs/).
+| `signoff run signoff/engine.toml` | the engine's whole sign-off run |
