@@ -1430,7 +1430,7 @@ module demapper_tb;
     ready_mode = READY_HIGH;
     wait_cycles(40);
     if (observed_beats.size() != 0)
-      fail("egress beats left over from old_value the core reset");
+      fail("egress beats left over from before the core reset");
     push_codeword(0, 9);
     push_codeword(0, 4);
     wait_idle();
