@@ -56,7 +56,7 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 early-demapper: $(DEMAPPER_DIR)/synth/demapper.v
 	signoff run signoff/demapper.toml --early $(DEMAPPER_DIR)/synth/demapper.v --out build/ci/early-demapper
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/demapper.toml --only $(FUNCTION_CHECKS) -j 8 --out build/ci/function-demapper
