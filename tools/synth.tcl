@@ -39,7 +39,13 @@ set_keep_registers
 # clock gates
 # The gates of the clock_gate wrapper are kept as written. More are inferred
 # where they pay for themselves.
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_L -min_bits 4
+# At the top, groups of 8 to 32 bits keep the gates few: left open, enables
+# split into groups of 7 and the tree grew 18 levels deep.
+if {$top eq "demapper"} {
+    set_clock_gating -auto -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
+} else {
+    set_clock_gating -auto -cells ICGx1_ASAP7_75t_L -min_bits 4
+}
 
 # resets
 # The engine takes the registered core reset, the top its two asynchronous
