@@ -11,6 +11,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx*DC_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
+# scan_en is held in every sign-off mode, so no hold check starts at it. Left
+# free here, it asked for some 8,000 hold buffers on the scan enable pins.
+set_false_path -hold -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 
@@ -65,6 +68,7 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $root
 }
+global_connect
 detailed_placement
 set_dont_touch [get_cells {clock_trunk_west clock_trunk_channel clock_trunk_centre clock_root}]
 set_dont_touch [get_nets {clk clock_trunk_west_net clock_trunk_channel_net clock_trunk_centre_net}]
@@ -77,8 +81,8 @@ set_cts_config -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_A
 clock_tree_synthesis -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # memories on register leaves
-# Each memory takes the clock of the leaf buffer whose register stands
-# nearest to its clock pin.
+# Each memory takes the clock of the ungated leaf buffer whose register
+# stands nearest to its clock pin.
 proc nearest_leaf {block x y} {
     set best NULL
     set best_distance 1e12
@@ -86,6 +90,8 @@ proc nearest_leaf {block x y} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        # leaves behind a clock gate also end in buffers; a memory there would lose its clock
+        if {![string match *clock_root_net [$net getName]]} continue
         foreach iterm [$net getITerms] {
             if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
             lassign [$iterm getAvgXY] found px py
@@ -132,6 +138,7 @@ detailed_placement
 read_sdc constraints/demapper.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

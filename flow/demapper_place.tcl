@@ -67,6 +67,11 @@ foreach index {0 3} {
 set_dont_touch $mouth_buffers
 puts "channel mouth buffers: [llength $mouth_buffers]"
 
+# port buffers
+# Every switching port meets a buffer of its own before any logic, as the
+# budgets assume; clocks keep their trunk.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # repair and legalize
 # Setup is repaired here already, because the engines are fixed and the top's
 # own logic is small. Hold waits for the clock tree.

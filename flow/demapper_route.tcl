@@ -11,6 +11,9 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx*DC_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 0 [get_ports scan_en]
+# scan_en is held in every sign-off mode, so no hold check starts at it. Left
+# free here, it asked for some 8,000 hold buffers on the scan enable pins.
+set_false_path -hold -from [get_ports scan_en]
 
 # global route
 set_routing_layers -signal M2-M7 -clock M2-M7

@@ -1,5 +1,7 @@
 include = "signoff/demapper.limits.toml"
 design = "designs/demapper.json"
+# ctrl_clk is clk divided by two outside the block, so the two keep a fixed phase
+related_clocks = [["clk", "ctrl_clk"]]
 
 [vars]
 layout = "build/demapper"
@@ -84,3 +86,19 @@ output_ns = [0.0, 1.1]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each through a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]", "m_axis_tkeep[1]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every egress beat carries at least four LLRs, so its first two bytes are always kept; the slave answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits below the word are not decoded"
