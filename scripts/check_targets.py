@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import gzip
+import json
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_TARGET = 54.0
+UTILIZATION_MAX = 56.0
+SLVT_MAX = 35.0
+CHANNEL_MAX_UM = 10.0
+IR_DROP_MAX = 1.5
+TOP_LAYERS = {"engine": 5, "demapper": 7}
+PAIRS = [("u_engine_0", "u_engine_1"), ("u_engine_2", "u_engine_3")]
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+failures = []
+
+
+def result(target, measured, passed, reason=""):
+    mark = "pass" if passed else "FAIL"
+    print(f"{mark}  {target:<44} {measured}")
+    if not passed:
+        failures.append(target)
+        if reason:
+            print(f"      {reason}")
+
+
+def cannot_run(target, reason):
+    result(target, "not measured", False, reason)
+
+
+def opened(path):
+    path = Path(path)
+    if not path.is_file():
+        raise FileNotFoundError(path)
+    if path.suffix == ".gz":
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    name = None
+    for path in paths:
+        with opened(path) as text:
+            for line in text:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = float(words[1]) * float(words[3])
+    return sizes
+
+
+class Def:
+    """The parts of a DEF that the targets need: outline, rows, instances, pins and wire layers."""
+
+    def __init__(self, path):
+        self.path = path
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.wire_layers = {}
+        section = None
+        pin = None
+        with opened(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                head = words[0]
+                if head == "UNITS":
+                    self.units = float(words[3])
+                elif head == "DIEAREA":
+                    numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    self.die = [number / self.units for number in numbers[:4]]
+                elif head == "ROW":
+                    self.row(words)
+                elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = head
+                elif head == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                elif section == "COMPONENTS" and head == "-":
+                    self.component(words)
+                elif section == "PINS":
+                    pin = self.pin_line(words, pin)
+                elif section in ("NETS", "SPECIALNETS"):
+                    self.wires(section, words)
+
+    def row(self, words):
+        x, y = float(words[3]) / self.units, float(words[4]) / self.units
+        count_x, count_y = int(words[7]), int(words[9])
+        step_x, step_y = float(words[11]) / self.units, float(words[12]) / self.units
+        self.rows.append((x, y, x + max(count_x, 1) * step_x, y + max(count_y, 1) * step_y))
+
+    def component(self, words):
+        placed = None
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                placed = (float(words[at + 2]) / self.units, float(words[at + 3]) / self.units, words[at + 5])
+        self.components[words[1]] = (words[2], placed)
+
+    def pin_line(self, words, pin):
+        if words[0] == "-":
+            pin = {"name": words[1], "boxes": [], "at": None, "use": "SIGNAL"}
+            self.pins[words[1]] = pin
+        if pin is None:
+            return None
+        if "USE" in words:
+            pin["use"] = words[words.index("USE") + 1]
+        if "LAYER" in words:
+            at = words.index("LAYER")
+            numbers = [float(word) / self.units for word in words[at + 2:] if re.fullmatch(r"-?\d+", word)]
+            pin["boxes"].append((words[at + 1], numbers[:4]))
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                pin["at"] = (float(words[at + 2]) / self.units, float(words[at + 3]) / self.units, words[at + 5])
+        return pin
+
+    def wires(self, section, words):
+        for index, word in enumerate(words[:-1]):
+            if word in ("ROUTED", "FIXED", "COVER", "NEW") and re.fullmatch(r"M\d+", words[index + 1]):
+                layers = self.wire_layers.setdefault(section, {})
+                layers[words[index + 1]] = layers.get(words[index + 1], 0) + 1
+
+    def core(self):
+        return (min(row[0] for row in self.rows), min(row[1] for row in self.rows),
+                max(row[2] for row in self.rows), max(row[3] for row in self.rows))
+
+    def pin_boxes(self, pin):
+        x, y, orientation = pin["at"]
+        for layer, (x0, y0, x1, y1) in pin["boxes"]:
+            corners = [transform(px, py, orientation) for px, py in ((x0, y0), (x1, y1))]
+            xs = [corner[0] + x for corner in corners]
+            ys = [corner[1] + y for corner in corners]
+            yield layer, (min(xs), min(ys), max(xs), max(ys))
+
+
+def transform(x, y, orientation):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orientation]
+
+
+def netlist_cells(path):
+    """Standard cells of a flat netlist by instance, without fill, decap and tap cells."""
+    cells = {}
+    instance = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_\[\]\.]*)\s*\(")
+    with opened(path) as text:
+        for line in text:
+            match = instance.match(line)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            cell = match.group(1)
+            if cell.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL")) and not PHYSICAL.match(cell):
+                cells[match.group(2)] = cell
+    return cells
+
+
+def utilization(engine, sizes):
+    target = "engine utilization (cells and macros / core)"
+    cell_area = macro_area = 0.0
+    for name, (master, placed) in engine.components.items():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            cannot_run(target, f"no LEF size for {master} ({name})")
+            return
+        if master.startswith("fake"):
+            macro_area += sizes[master]
+        else:
+            cell_area += sizes[master]
+    x0, y0, x1, y1 = engine.core()
+    core_area = (x1 - x0) * (y1 - y0)
+    share = 100.0 * (cell_area + macro_area) / core_area
+    measured = (f"{share:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {core_area:.0f} um2); "
+                f"target {UTILIZATION_TARGET:.0f}%, at most {UTILIZATION_MAX:.0f}%")
+    reason = (f"{cell_area + macro_area - UTILIZATION_TARGET / 100 * core_area:.0f} um2 of cells over what the core "
+              f"was sized for at {UTILIZATION_TARGET:.0f}%, past the {UTILIZATION_MAX - UTILIZATION_TARGET:.0f} points "
+              f"left for repair and the clock tree")
+    result(target, measured, share <= UTILIZATION_MAX, reason)
+
+
+def slvt(top_netlist, engine_netlist, engines):
+    counts = {}
+    for level, path in (("engine", engine_netlist), ("demapper", top_netlist)):
+        cells = netlist_cells(path).values()
+        counts[level] = (sum(cell.endswith("_SL") for cell in cells), len(cells))
+    slvt_all = counts["demapper"][0] + engines * counts["engine"][0]
+    total = counts["demapper"][1] + engines * counts["engine"][1]
+    counts[f"overall, {engines} engines"] = (slvt_all, total)
+    for level, (slow, every) in counts.items():
+        share = 100.0 * slow / every if every else 100.0
+        result(f"SLVT share, {level}", f"{share:.1f}% ({slow} of {every} cells), at most {SLVT_MAX:.0f}%",
+               every > 0 and share <= SLVT_MAX, "no cells read" if not every else "")
+
+
+def channels(top, engine):
+    width = engine.die[2] - engine.die[0]
+    for west, east in PAIRS:
+        target = f"channel {west} to {east}"
+        if west not in top.components or east not in top.components:
+            cannot_run(target, f"{west} or {east} is not in {top.path}")
+            continue
+        (_, west_at), (_, east_at) = top.components[west], top.components[east]
+        gap = east_at[0] - (west_at[0] + width)
+        result(target, f"{gap:.2f} um, at most {CHANNEL_MAX_UM:.0f} um", 0 <= gap <= CHANNEL_MAX_UM,
+               f"{west} at x {west_at[0]:.3f} um and {east} at x {east_at[0]:.3f} um, partitions {width:.2f} um wide")
+
+
+def pin_sides(top):
+    x0, y0, x1, y1 = top.die
+    third = (x1 - x0) / 3
+    rules = [("ingress pins on the north edge, middle third", "s_axis_", lambda box: box[3] >= y1 and middle(box)),
+             ("egress pins on the south edge, middle third", "m_axis_", lambda box: box[1] <= y0 and middle(box)),
+             ("control, clock, reset and scan pins on the west edge", "", lambda box: box[0] <= x0)]
+
+    def middle(box):
+        return box[0] >= x0 + third and box[2] <= x1 - third
+
+    for target, prefix, rule in rules:
+        checked, wrong = 0, []
+        for name, pin in top.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if prefix and not name.startswith(prefix):
+                continue
+            if not prefix and name.startswith(("s_axis_", "m_axis_")):
+                continue
+            checked += 1
+            if pin["at"] is None or not all(rule(box) for _, box in top.pin_boxes(pin)):
+                wrong.append(name)
+        result(target, f"{checked - len(wrong)} of {checked} pins", checked > 0 and not wrong,
+               "no pins found" if not checked else f"not there: {' '.join(wrong[:8])}" + " ..." * (len(wrong) > 8))
+
+
+def layers(level, layout):
+    top_layer = TOP_LAYERS[level]
+    used = {}
+    for section in layout.wire_layers.values():
+        for layer, count in section.items():
+            used[layer] = used.get(layer, 0) + count
+    for pin in layout.pins.values():
+        for layer, _ in pin["boxes"]:
+            used[layer] = used.get(layer, 0)
+    signal = sorted(layout.wire_layers.get("NETS", {}), key=lambda layer: int(layer[1:]))
+    above = sorted(layer for layer in used if int(layer[1:]) > top_layer)
+    result(f"routing layers, {level}", f"signal wires on {' '.join(signal) or 'none'}, at most M{top_layer}",
+           bool(signal) and not above,
+           "no routed signal wires" if not signal else f"wires or pins on {' '.join(above)}")
+
+
+def ir_drop(signoff_dir, level):
+    target = f"IR drop, {level}"
+    path = Path(signoff_dir) / level / "report.json"
+    if not path.is_file():
+        cannot_run(target, f"no sign-off report {path}")
+        return None
+    report = json.loads(path.read_text())
+    if report.get("not_run") or report.get("early"):
+        cannot_run(target, f"the last sign-off run of {level} was not whole ({report.get('verdict')}, "
+                           f"not run: {', '.join(report.get('not_run') or ['early'])})")
+        return None
+    value = report.get("figures", {}).get("ir_drop_pct")
+    if value is None:
+        cannot_run(target, f"{path} has no ir_drop_pct figure")
+        return None
+    result(target, f"{value:.2f}%, at most {IR_DROP_MAX}%", value <= IR_DROP_MAX)
+    return value
+
+
+def clock_arrival(flat_dir, sessions):
+    for session in sessions:
+        target = f"clock arrival at port registers, {session}"
+        path = Path(flat_dir) / f"clock_arrival.{session}.tsv"
+        if not path.is_file():
+            cannot_run(target, f"no flat timing result {path}")
+            continue
+        levels = {}
+        with open(path) as text:
+            for row in csv.DictReader(text, delimiter="\t"):
+                levels.setdefault(row["level"], []).append(float(row["arrival_ps"]))
+        if "demapper" not in levels or sum(level.startswith("u_engine_") for level in levels) != 4:
+            cannot_run(target, f"{path} lacks the top's or an engine's port registers")
+            continue
+        every = [time for times in levels.values() for time in times]
+        result(target, f"{len(every)} registers, skew across the levels {max(every) - min(every):.1f} ps", True)
+        for level, times in sorted(levels.items()):
+            print(f"      {level:<11} {len(times):4d} registers  insertion min {min(times):6.1f}  "
+                  f"mean {sum(times) / len(times):6.1f}  max {max(times):6.1f} ps  skew {max(times) - min(times):5.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--engine-def", required=True)
+    parser.add_argument("--engine-netlist", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--flat", required=True)
+    parser.add_argument("--sessions", default="func.slow func.fast")
+    args = parser.parse_args()
+
+    lefs = [f"{args.platform}/lef/{name}.lef" for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
+            "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_32x46", "fakeram_256x128")]
+    try:
+        sizes = lef_sizes(lefs)
+        engine = Def(args.engine_def)
+        top = Def(args.top_def)
+        for netlist in (args.engine_netlist, args.top_netlist):
+            opened(netlist).close()
+    except FileNotFoundError as missing:
+        print(f"FAIL  missing file {missing}")
+        print("TARGETS FAIL: a check could not run")
+        return 1
+    engines = sum(master == "engine" for master, _ in top.components.values())
+
+    utilization(engine, sizes)
+    slvt(args.top_netlist, args.engine_netlist, engines)
+    channels(top, engine)
+    pin_sides(top)
+    layers("engine", engine)
+    layers("demapper", top)
+    drops = [ir_drop(args.signoff, level) for level in ("engine", "demapper")]
+    if None not in drops:
+        print(f"      engine and top together {sum(drops):.2f}% of the 3% per rail")
+    clock_arrival(args.flat, args.sessions.split())
+
+    if failures:
+        print(f"TARGETS FAIL: {len(failures)} of the targets missed or not measured")
+        return 1
+    print("TARGETS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,83 @@
+ifndef ENGINE_DIR
+$(error targets.mk must be included after flow/flow.mk)
+endif
+
+FLAT_DIR ?= $(FLOW_BUILD)/flat
+FLAT_TIMEOUT ?= 1800
+FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
+
+.PHONY: flat-timing check-targets own-targets-faults
+
+# top parasitics
+# The top flow writes no SPEF, so the routed DEF is extracted here, with the
+# engine's abstract that the top was laid out against.
+FLAT_TOP_DEF ?= $(DEMAPPER_DIR)/final/demapper.def
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(DEMAPPER_DIR)/final/demapper.v) $(DEMAPPER_DIR)/7_route.v)
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/demapper.spef
+FLAT_ENGINE_LEF ?= $(ENGINE_VIEWS)/engine.lef
+FLAT_ENGINE_NETLIST ?= $(ENGINE_DIR)/final/engine.v
+FLAT_ENGINE_SPEF ?= $(ENGINE_DIR)/final/engine.spef
+
+# The abstract is no prerequisite, so that this rule never starts the engine's flow.
+$(FLAT_DIR)/demapper.spef: $(FLAT_TOP_DEF) scripts/top_parasitics.tcl
+	@mkdir -p $(@D)
+	@test -f $(FLAT_ENGINE_LEF) || { echo "FLAT FAIL missing file $(FLAT_ENGINE_LEF)"; exit 1; }
+	FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_ENGINE_LEF=$(FLAT_ENGINE_LEF) FLAT_TOP_SPEF=$@.new \
+		openroad -exit -no_splash scripts/top_parasitics.tcl > $@.log 2>&1
+	@if grep -q "ODB-0395" $@.log; then \
+		echo "FLAT FAIL $$(grep -c ODB-0395 $@.log) top nets do not reach their engine pins in $(FLAT_ENGINE_LEF)"; exit 1; fi
+	@mv $@.new $@
+
+# flat timing, one mode and corner a session
+# $(call flat_session,SESSION,LOG,SDC,TOP_SPEF,ENGINE_SPEF)
+flat_session = MODE=$(basename $(1)) SIGNOFF_ROLE=$(subst .,,$(suffix $(1))) FLAT_OUT=$(dir $(2)) FLAT_SDC=$(3) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(4) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(5) \
+	timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl > $(2) 2>&1
+
+$(FLAT_DIR)/timing.%.log: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) \
+		scripts/flat_timing.tcl $(DEMAPPER_SDC)
+	@mkdir -p $(@D)
+	$(call flat_session,$*,$@.new,constraints/demapper.sdc,$(FLAT_TOP_SPEF),$(FLAT_ENGINE_SPEF)) || \
+		{ grep -E "^FLAT|WNS|boundary|^  [a-z]|^Error" $@.new; exit 1; }
+	@grep -E "^FLAT|WNS|boundary|^  [a-z]" $@.new
+	@mv $@.new $@
+
+flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/timing.%.log)
+
+# targets that sign-off does not measure
+# Port-register arrivals come from the flat sessions of the functional mode.
+TARGETS_CHECK = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
+	--engine-def $(ENGINE_DIR)/final/engine.def --engine-netlist $(1) \
+	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(FLAT_DIR)
+
+check-targets:
+	@mkdir -p $(FLAT_DIR)
+	$(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(FLOW_BUILD)/signoff) > $(FLAT_DIR)/targets.log 2>&1; \
+		status=$$?; cat $(FLAT_DIR)/targets.log; exit $$status
+
+# each check must fail on its bad input in tests/cases, for the reason named
+TARGET_FAULTS = $(FLAT_DIR)/faults
+
+own-targets-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_DEF) \
+		scripts/flat_timing.tcl scripts/check_targets.py tests/cases/target_faults.py tests/cases/flat_short_period.sed
+	@mkdir -p $(TARGET_FAULTS)/missing_spef $(TARGET_FAULTS)/unannotated $(TARGET_FAULTS)/short_period
+	! $(call flat_session,func.slow,$(TARGET_FAULTS)/missing_spef/timing.log,constraints/demapper.sdc,$(FLAT_TOP_SPEF),$(TARGET_FAULTS)/engine.spef)
+	grep -m1 "FLAT FAIL missing file $(TARGET_FAULTS)/engine.spef" $(TARGET_FAULTS)/missing_spef/timing.log
+	python3 tests/cases/target_faults.py unannotated $(FLAT_TOP_SPEF) $(TARGET_FAULTS)/unannotated.spef 5
+	! $(call flat_session,func.fast,$(TARGET_FAULTS)/unannotated/timing.log,constraints/demapper.sdc,$(TARGET_FAULTS)/unannotated.spef,$(FLAT_ENGINE_SPEF))
+	grep -m1 "FLAT FAIL [1-9][0-9]* nets without full parasitics" $(TARGET_FAULTS)/unannotated/timing.log
+	sed -f tests/cases/flat_short_period.sed constraints/demapper.sdc > $(TARGET_FAULTS)/short_period.sdc
+	! cmp -s $(TARGET_FAULTS)/short_period.sdc constraints/demapper.sdc
+	! $(call flat_session,func.slow,$(TARGET_FAULTS)/short_period/timing.log,$(TARGET_FAULTS)/short_period.sdc,$(FLAT_TOP_SPEF),$(FLAT_ENGINE_SPEF))
+	grep -m1 "FLAT FAIL setup slack -" $(TARGET_FAULTS)/short_period/timing.log
+	python3 tests/cases/target_faults.py move $(FLAT_TOP_DEF) $(TARGET_FAULTS)/wide_channel.def u_engine_1 12 \
+		$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ENGINE_DIR)/final/engine.def)
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(TARGET_FAULTS)/wide_channel.def,$(FLOW_BUILD)/signoff) > $(TARGET_FAULTS)/wide_channel.log 2>&1
+	grep -m1 "^FAIL  channel u_engine_0 to u_engine_1 *12.00 um" $(TARGET_FAULTS)/wide_channel.log
+	python3 tests/cases/target_faults.py slvt $(FLAT_ENGINE_NETLIST) $(TARGET_FAULTS)/slvt_heavy.v 0.5
+	! $(call TARGETS_CHECK,$(TARGET_FAULTS)/slvt_heavy.v,$(FLAT_TOP_DEF),$(FLOW_BUILD)/signoff) > $(TARGET_FAULTS)/slvt_heavy.log 2>&1
+	grep -m1 "^FAIL  SLVT share, engine " $(TARGET_FAULTS)/slvt_heavy.log
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/no_signoff) > $(TARGET_FAULTS)/no_report.log 2>&1
+	grep -m1 "no sign-off report $(TARGET_FAULTS)/no_signoff/engine/report.json" $(TARGET_FAULTS)/no_report.log
+	@echo "own-targets-faults: each check failed on its bad input"

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+
+def move_engine(source, target, engine, channel_um, width_um):
+    """Move one engine east so that the channel to its western neighbour is channel_um wide."""
+    placed = re.compile(r"^(\s*- (\S+) engine \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \).*)$")
+    lines = open(source).read().split("\n")
+    at = {}
+    for line in lines:
+        match = placed.match(line)
+        if match:
+            at[match.group(2)] = int(match.group(3))
+    west = f"u_engine_{int(engine[-1]) - 1}"
+    x = at[west] + round((width_um + channel_um) * 1000)
+    with open(target, "w") as out:
+        for line in lines[:-1]:
+            match = placed.match(line)
+            if match and match.group(2) == engine:
+                line = f"{match.group(1)}{x} {match.group(4)}{match.group(5)}"
+            out.write(line + "\n")
+
+
+def slvt_swap(source, target, share):
+    """Swap every nth LVT logic cell for its SLVT twin."""
+    step = round(1 / share)
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        if count % step:
+            return match.group(0)
+        return f"{match.group(1)}_ASAP7_75t_SL "
+
+    cell = re.compile(r"^(\s*(?!FILLER|DECAP|TAPCELL)[A-Za-z0-9]+)_ASAP7_75t_L ")
+    with open(source) as text, open(target, "w") as out:
+        for line in text:
+            out.write(cell.sub(swap, line))
+
+
+def drop_nets(source, target, count):
+    """Leave out the parasitics of the first count nets of a SPEF."""
+    dropped = 0
+    skipping = False
+    with open(source) as text, open(target, "w") as out:
+        for line in text:
+            if line.startswith("*D_NET") and dropped < count:
+                dropped += 1
+                skipping = True
+            if not skipping:
+                out.write(line)
+            if skipping and line.startswith("*END"):
+                skipping = False
+
+
+if __name__ == "__main__":
+    kind = sys.argv[1]
+    if kind == "move":
+        move_engine(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), float(sys.argv[6]))
+    elif kind == "slvt":
+        slvt_swap(sys.argv[2], sys.argv[3], float(sys.argv[4]))
+    elif kind == "unannotated":
+        drop_nets(sys.argv[2], sys.argv[3], int(sys.argv[4]))
+    else:
+        sys.exit(f"unknown fault {kind}")
