@@ -1,0 +1,27 @@
+Flat timing and targets on the first top pass
+=============================================
+
+``make flat-timing check-targets`` ran on the routed first top pass
+(``top_first_pass.rst``), with the top extracted against the scratch engine
+abstract it was laid out with, and the routed engine of commit dcf458c read
+as its own netlist and parasitics in each of the four instances. The figures
+rest on the macros' typical view and are estimates. They were not repeated
+on the second top pass, which is open.
+
+=============  ========  ========  ====  =====================================
+session        judged    WNS (ps)  TNS   worst slack across an engine boundary
+=============  ========  ========  ====  =====================================
+func, SS       setup     +7.2      0     +94.3 ps
+func, FF       hold      +3.1      0     +37.9 ps
+shift, SS      setup     +1,087    0     +8,781 ps
+shift, FF      hold      +7.5      0     not read back
+=============  ========  ========  ====  =====================================
+
+Clock arrival at the port registers at SS: top 587.4 ps mean (1,213
+registers, 104.2 ps spread), engines 595.5 to 627.0 ps (10 ps spread each).
+The port-register skew across the levels is 104.2 ps at SS and 78.4 ps at FF.
+
+The targets check passed engine utilization (55.4% on its final DEF), SLVT
+share (engine 0.5%, top 6.4%, overall 2.5%), the pair channels (7.56 um),
+pin sides and middle thirds and routing layers, and failed the top's IR drop,
+for which no whole sign-off report of the top existed.
