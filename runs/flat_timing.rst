@@ -22,6 +22,10 @@ registers, 104.2 ps spread), engines 595.5 to 627.0 ps (10 ps spread each).
 The port-register skew across the levels is 104.2 ps at SS and 78.4 ps at FF.
 
 The targets check passed engine utilization (55.4% on its final DEF), SLVT
-share (engine 0.5%, top 6.4%, overall 2.5%), the pair channels (7.56 um),
-pin sides and middle thirds and routing layers, and failed the top's IR drop,
+share (engine 0.5%, top 6.4%, overall 2.5%), the pair channels, pin sides and middle thirds and routing layers, and failed the top's IR drop,
 for which no whole sign-off report of the top existed.
+
+The channel figure of that run (7.56 um) is not a measurement of the first
+pass: the check read the final engine abstract, 2.16 um wider than the
+scratch one the first pass was laid out with, whose channels are 9.72 um.
+The second pass lays out 7.56 um channels against the final abstract.
