@@ -79,3 +79,12 @@ model-check-fault:
 	! build/model/fault/obj/Vmodel_check_tb > build/model/fault/run.log 2>&1
 	grep -qE "record LLRs|saturated fields" build/model/fault/run.log
 	@echo "model check failed on the narrow record, as it must"
+
+# every level from a clean checkout to GDS, then the whole sign-off runs,
+# engine first since the top's levels check reads its verdict, and the
+# project's own checks
+.PHONY: signoff
+signoff: engine gds-demapper
+	signoff run signoff/engine.toml -j 4
+	signoff run signoff/demapper.toml -j 6
+	$(MAKE) flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper reset-xcheck random-start own-sim-faults

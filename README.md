@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is **not signed off**. The engine partition passes the whole sign-off run (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top level is routed, but its whole sign-off run has not passed. The RTL is not frozen yet, and the ECO has not been started. Open items stand in [signoff/pending](signoff/pending), and the runs and their records are in [runs/](runs/).
+The block is **not signed off**. The engine partition passes the whole sign-off run (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top level is routed, but its whole sign-off run has not passed. The RTL is frozen at commit c203f3a ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and the ECO has not been started. Open items stand in [signoff/pending](signoff/pending), and the runs and their records are in [runs/](runs/).
 
 | target (requirements sheet) | measured | source |
 |---|---|---|
@@ -40,4 +40,5 @@ The test command is `make ci`. It runs the reference-model check and its fault c
 | `make model-check` | the reference model against full-precision max-log (DR2) |
 | `make function` | sign-off's lock, design, bench and mutant checks |
 | `make images-engine` | floorplan, placement and congestion pictures |
+| `make signoff` | every level from a clean checkout to GDS, both whole sign-off runs and the project's own checks |
 | `signoff run signoff/engine.toml` | the engine's whole sign-off run |
