@@ -3,7 +3,7 @@ Daisywheel-SDM Integration Notes
 ================================
 
 Daisywheel-SDM is placed as a strip between the flash channel fabric to the north and the LDPC decoder cluster to the south.
-Its die as laid out is 709.45 by 142.56 um, which exceeds the 700 by 140 um set aside for it by 9.45 um in length and 2.56 um in height.
+Its die as laid out is 705.13 by 140.00 um, which exceeds the 700 by 140 um set aside for it by 5.13 um in length.
 It routes on M1 to M7, so M8 and above are free over it.
 Ports, registers and ordering rules are specified in the Daisywheel-SDM Interface.
 
@@ -35,7 +35,7 @@ control                    ``s_axil_``     ``ctrl_clk``  1.1 ns
 scan access                ``scan_``       both          100 ps in functional mode, 500 ps in shift mode
 =========================  ==============  ============  ===========
 
-Ingress pins are on the north edge and egress pins on the south edge, on M5, between 282.8 and 443.9 um from the west edge, which lies in the middle third of each edge.
+Ingress pins are on the north edge and egress pins on the south edge, on M5, between 293.8 and 418.5 um from the west edge, which lies in the middle third of each edge.
 Control, clocks, resets and scan are on the west edge, on M4.
 
 Power

@@ -525,47 +525,45 @@ Strip
 -----
 
 The chip floorplan allows the block a strip of 700 by 140 um with its long edges east to west.
-The die as laid out is 709.45 by 142.56 um (4.98:1), because the partitions grew (section Partition).
+The die as laid out is 705.13 by 140.00 um (5.04:1). The height is the strip's, since the neighbours fixed the long edges, and the length is 5.13 um over 700 because the partitions grew (section Partition).
 The partitions stand in one row, ``u_engine_0`` and ``u_engine_1`` west of the centre and ``u_engine_2`` and ``u_engine_3`` east of it.
 The east pair is mirrored about the vertical axis, so the same partition pins face the centre on both sides.
-The two partitions of each pair are separated by a plain routing channel without rows.
+The two partitions of each pair are separated by a channel of 7.56 um, which keeps 1.08 um clear of each partition and holds 5.4 um of rows for the buffers at the partition pins (one M5 strap pitch, so every row reaches a strap).
 
 ===============================  ======================================
 item                             width (um)
 ===============================  ======================================
 margins                          2 x 1.08 = 2.16
-west-edge strip                  17.28
-four partitions                  4 x 126.36 = 505.44
-two channels                     2 x 9.72 = 19.44
+west-edge strip                  8.64
+four partitions                  4 x 128.52 = 514.08
+two channels                     2 x 7.56 = 15.12
 centre region                    6 x 16.72 + 4 x 16.2 = 165.12
-core, rounded to 13,098 sites    707.29
-die                              709.45
+die, rounded to 13,058 sites     705.13
 ===============================  ======================================
 
-The height follows from the centre region, whose 84 um macros stand between a 32.4 um egress band to the south and a 24.0 um ingress band to the north.
-That makes a core of 140.40 um (520 rows), and the die is 142.56 um with its margins.
+A partition is 135.54 um tall with its ring, which leaves 2.23 um above and below it in the 140 um die.
+The partitions stand at y = 2.208 um, a whole number of M4 pitches (0.048 um), so that their pins stay on the top's tracks.
+The top's rows start at 1.08 um, on the 0.27 um pattern of the M2 tracks, and 510 rows (137.70 um) end 1.22 um below the north edge.
 
 ==============  ========  ===========  ===========
 partition       x (um)    y (um)       orientation
 ==============  ========  ===========  ===========
-``u_engine_0``  18.36     4.608        R0
-``u_engine_1``  154.44    4.608        R0
-``u_engine_2``  445.93    4.608        MY
-``u_engine_3``  582.01    4.608        MY
+``u_engine_0``  9.72      2.208        R0
+``u_engine_1``  145.80    2.208        R0
+``u_engine_2``  439.45    2.208        MY
+``u_engine_3``  575.53    2.208        MY
 ==============  ========  ===========  ===========
 
-The partitions are centred in height on the M4 pitch (0.048 um), so that their pins stay on the top's tracks.
-The top was laid out from partition outlines of 126.36 by 133.38 um, the partition core.
-The partition floorplan places a 1.08 um ring around that core, and with it each partition is 128.52 by 135.54 um and the die 718.09 um long.
+A first layout at 709.45 by 142.56 um, made from the partition core alone before its ring was added, is described in the run records.
 
-The centre region runs from 280.80 to 445.93 um and holds the six 256x128 macros as three back-to-back pairs standing north to south, between four logic channels of 16.2 um.
+The centre region runs from 274.33 to 439.45 um and holds the six 256x128 macros as three back-to-back pairs standing north to south, between four logic channels of 16.2 um.
 From west to east they are table 0 (R0), table 1 (MY), the ingress buffer (MX), the egress buffer (MY), table 2 (R0) and table 3 (MY), all at y = 33.48 um, so every pin edge faces a logic channel.
 The ingress buffer is flipped north to south to bring its read data up to the ingress band.
 Ingress logic is placed in the north band next to the ingress pins, and egress logic in the wider south band next to the egress pins.
 
-The ingress pins are on the north edge and the egress pins on the south edge, on M5, all between 282.8 and 443.9 um from the west edge.
-That lies inside the middle third of each long edge (236.5 to 473.0 um).
-The 151 ingress pins and 291 egress pins share 161.1 um of edge, a pitch of about 0.55 um.
+The ingress pins are on the north edge and the egress pins on the south edge, on M5, all between 293.8 and 418.5 um from the west edge.
+That lies inside the middle third of each long edge (235.0 to 470.1 um).
+The 151 ingress pins and 291 egress pins share 124.7 um of each edge.
 Control, clocks, resets and scan enter on the west edge on M4, and the AXI4-Lite port registers and the reset synchronizers stand in the west-edge strip.
 The top routes on M2 to M7, and over the partitions on M6 and M7 only.
 
