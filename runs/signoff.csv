@@ -1,4 +1,24 @@
 name,figure,value
+demapper,bench_cycles,1022
+demapper,bench_lanes,12
+demapper,bench_llrs_per_cycle,54.04
+demapper,bench_llrs_per_cycle_after_backpressure,53.99
+demapper,bench_llrs_per_lane_cycle,4.504
+demapper,bench_set_change_cycles,81
+demapper,cell_area_um2,6308.82
+demapper,core_area_um2,78953.3
+demapper,die_area_um2,98718.5
+demapper,excepted_endpoints,8
+demapper,exceptions,4
+demapper,hold_slack_ns,0.005419
+demapper,llrs_per_lane_cycle,4.50333
+demapper,max_delays_ns,1.111
+demapper,period_ns,1.111
+demapper,power_mw,286.667
+demapper,setup_slack_ns,0.097118
+demapper,synth_cells,28275
+demapper,timed_endpoints,38052
+demapper,wire_length_um,640575
 engine,bench_cycles,1022
 engine,bench_lanes,12
 engine,bench_llrs_per_cycle,54.04

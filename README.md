@@ -8,23 +8,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is **not signed off**. The engine partition passes the whole sign-off run (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top level is routed, but its whole sign-off run has not passed. The RTL is frozen at commit c203f3a ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and the ECO has not been started. Open items stand in [signoff/pending](signoff/pending), and the runs and their records are in [runs/](runs/).
+The block is **not signed off**. The engine partition passes the whole sign-off run (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top level is routed and its whole sign-off run passes every check but static IR drop (3.57% and 4.10% against its 1.5% share), recorded in the same file. The RTL is frozen at commit c203f3a ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and the ECO has not been started. Open items stand in [signoff/pending](signoff/pending), and the runs and their records are in [runs/](runs/).
 
 | target (requirements sheet) | measured | source |
 |---|---|---|
-| core clock 900 MHz at SS, 5% OCV, 33/8 ps uncertainty | engine: setup +151 ps at SS, hold +7.4 ps at FF | engine sign-off, commit cd07f7a |
-| control clock 450 MHz, scan shift 100 MHz | both timed in every engine mode and corner; top not signed off | engine sign-off, commit cd07f7a |
+| core clock 900 MHz at SS, 5% OCV, 33/8 ps uncertainty | engine: setup +151 ps at SS, hold +7.4 ps at FF; top: +97 ps and +5.4 ps | sign-off runs, runs/engine_signoff.rst and runs/demapper_signoff.rst |
+| control clock 450 MHz, scan shift 100 MHz | timed in both modes at SS and FF at both levels, no violation | sign-off runs |
 | port budgets 500 / 445 / 1,100 ps | constraints accepted by sign-off's sdc check at both levels | early sign-off in CI |
-| throughput 4.41 LLRs per lane-cycle | 4.504 (54.04 LLRs a cycle, 16-group 4.5-bit codewords) | bench run workload, commit cd07f7a |
-| SLVT at most 35% of cells | engine 0.5% | engine sign-off run |
+| throughput 4.41 LLRs per lane-cycle | 4.504 (54.04 LLRs a cycle, 16-group 4.5-bit codewords) | bench run workload, top sign-off run |
+| SLVT at most 35% of cells | engine 0.5%, top 6.4% (first top pass) | runs/flat_timing.rst |
 | utilization 54% per partition | engine 55.3% routed, 54.1% placed (open) | engine sign-off run |
-| channels between partitions at most 10 um | 9.72 um | top first pass, runs/top_first_pass.rst |
-| IR drop 1.5% per level (3% per rail) | engine 0.81%; top not measured | engine sign-off run |
-| layers: partition M1 to M5, top M1 to M7 | engine routed on M2 to M5; top on M2 to M7 | flow scripts |
-| about 24,000 cells per partition, 12,000 top cells | engine 19,327 synthesized, 24,077 placed; top 28,818 synthesized | engine sign-off; runs/top_first_pass.rst |
+| channels between partitions at most 10 um | 7.56 um | top second pass, doc/plan.rst |
+| IR drop 1.5% per level (3% per rail) | engine 0.81%; top 3.57% VDD, 4.10% VSS (open) | sign-off runs |
+| layers: partition M1 to M5, top M1 to M7 | engine routed on M2 to M5; top on M2 to M7 | sign-off routing check |
+| about 24,000 cells per partition, 12,000 top cells | engine 19,327 synthesized, 24,077 placed; top 28,275 synthesized; 105,556 at all levels | sign-off runs |
 | full scan with clock gating | engine 2 chains of 2,481 flops; top 12 chains, each flushed in simulation | make scan-shift-engine, scan-shift-demapper |
 
-Figures that involve the SRAMs rest on their typical-only timing view and the specification's power figures, so they are estimates.
+The engine's figures come from its sign-off run on the scripts and RTL of commit dcf458c, the top's from its run on those of commit 9190f94. Figures that involve the SRAMs rest on their typical-only timing view and the specification's power figures, so they are estimates.
 
 ## Building
 
