@@ -27,3 +27,10 @@ random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # equivalence: $(call prove,TOP,NETLIST,JOB_DIR,OPTIONS,RTL_FILES); only a proof passes
 prove = python3 tools/equivalence.py $(1) $(2) $(3) $(4) $(5) > $(3).log 2>&1
+
+# the four tool commands must be on PATH before any flow step
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TOOL_COMMANDS)"
