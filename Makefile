@@ -67,7 +67,7 @@ function:
 	signoff run signoff/engine.toml --only lock,design,bench -j 8 --out build/ci/function-engine
 
 # what CI runs on every landing
-CI_STEPS := tools-present model-check model-check-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault
+CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -87,9 +87,14 @@ model-check-fault:
 # sign-off runs, each engine before its top since the top's levels check reads
 # the engine's verdict, and the project's own checks. SIGNOFF_FLAGS takes
 # --record (and --release for a release run).
+# The sign-off runs keep going past a failed run and leave their verdict in
+# SIGNOFF_STATUS, and only the own checks' line names $(MAKE), so that
+# make -n signoff runs nothing.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS := build/signoff.status
 OWN_CHECKS := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper reset-xcheck \
-	random-start own-sim-faults loop-proof loop-proof-fault loop-paths eco-targets eco-targets-fault handoff handoff-check
+	random-start own-sim-faults loop-proof loop-proof-fault loop-paths model-check-eco model-check-eco-fault \
+	eco-targets eco-targets-fault handoff handoff-check
 
 .PHONY: signoff
 signoff: engine gds-demapper eco-engine eco-demapper
@@ -98,5 +103,6 @@ signoff: engine gds-demapper eco-engine eco-demapper
 	signoff run signoff/demapper.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/engine_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/demapper_eco.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) -k $(OWN_CHECKS)
+	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: a sign-off run failed"; exit 1; }

@@ -131,7 +131,18 @@ scan-shift-demapper: $(CHECKS_DIR)/scan_shift/demapper.log
 # each check must fail on its bad input in tests/cases, for the reason named
 FAULTS_DIR = $(CHECKS_DIR)/faults
 
-own-sim-faults: $(CHECKS_DIR)/reset_xcheck.f $(CHECKS_DIR)/random_start.f $(ENGINE_DIR)/4_place.odb $(SCAN_MODELS) \
+# the group-tag checker, expecting the first tag to be 1, must fire in the bench
+$(FAULTS_DIR)/group_tag.log: $(CHECKS_DIR)/random_start.f $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_BENCH) $(CHECKS_INSIDE) \
+		tests/assertion_window.sv tests/cases/group_tag_flipped.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/group_tag_flipped.sed tb/group_tag_check.sv > $(@D)/group_tag_check.sv
+	! cmp -s $(@D)/group_tag_check.sv tb/group_tag_check.sv
+	sed 's|^tb/group_tag_check.sv$$|$(@D)/group_tag_check.sv|' $(CHECKS_DIR)/random_start.f > $(@D)/group_tag_flipped.f
+	! grep -qx tb/group_tag_check.sv $(@D)/group_tag_flipped.f
+	! $(call random_check,$(@D)/group_tag_flipped.log,$(@D)/group_tag_flipped.f,reset_min,1)
+	grep -m1 "lane completed group tag 0, expected 1" $(@D)/group_tag_flipped.log > $@
+
+own-sim-faults: $(FAULTS_DIR)/group_tag.log $(CHECKS_DIR)/reset_xcheck.f $(CHECKS_DIR)/random_start.f $(ENGINE_DIR)/4_place.odb $(SCAN_MODELS) \
 		tests/reset_xcheck_tb.sv tests/assertion_window.sv scripts/scan_shift.py
 	@mkdir -p $(FAULTS_DIR)
 	! $(call xcheck,$(FAULTS_DIR)/reset_short.log,-f tests/cases/reset_short.f)

@@ -36,18 +36,23 @@ function-eco: $(ECO_SRC)/patched
 	signoff run signoff/engine_eco.toml --only lock,design,bench -j $(ECO_JOBS) --out build/ci/function-engine-eco
 
 # patched model against itself
-# A copy that rounds half down must fail on the worked values.
 eco_model_check = verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal --top-module model_check_tb -Mdir $(1)/obj \
 	$(1)/demapper_model_pkg.sv $(ECO_SRC)/model/model_check_tb.sv > $(1)/build.log 2>&1
 
+.PHONY: model-check-eco-fault
+
 model-check-eco: $(ECO_SRC)/patched
-	@mkdir -p $(ECO_MODEL_DIR)/fault
+	@mkdir -p $(ECO_MODEL_DIR)
 	cp $(ECO_SRC)/model/demapper_model_pkg.sv $(ECO_MODEL_DIR)/demapper_model_pkg.sv
 	$(call eco_model_check,$(ECO_MODEL_DIR))
 	$(ECO_MODEL_DIR)/obj/Vmodel_check_tb > $(ECO_MODEL_DIR)/run.log 2>&1
 	grep -E "^mode |MODEL PASS" $(ECO_MODEL_DIR)/run.log
 	@grep -qx "MODEL PASS" $(ECO_MODEL_DIR)/run.log
-	sed 's/(3 \* x + 2) >>> 2/(3 * x + 1) >>> 2/' $(ECO_SRC)/model/demapper_model_pkg.sv > $(ECO_MODEL_DIR)/fault/demapper_model_pkg.sv
+
+# a copy that rounds half down must fail on the worked values
+model-check-eco-fault: $(ECO_SRC)/patched tests/cases/eco_half_down.sed
+	@mkdir -p $(ECO_MODEL_DIR)/fault
+	sed -f tests/cases/eco_half_down.sed $(ECO_SRC)/model/demapper_model_pkg.sv > $(ECO_MODEL_DIR)/fault/demapper_model_pkg.sv
 	! cmp -s $(ECO_MODEL_DIR)/fault/demapper_model_pkg.sv $(ECO_SRC)/model/demapper_model_pkg.sv
 	$(call eco_model_check,$(ECO_MODEL_DIR)/fault)
 	! $(ECO_MODEL_DIR)/fault/obj/Vmodel_check_tb +groups=20 > $(ECO_MODEL_DIR)/fault/run.log 2>&1
