@@ -91,3 +91,10 @@ eco-targets-fault: scripts/eco_targets.py tests/cases/eco_targets_fault.sed
 	! $(call ECO_TARGETS,$(ENGINE_DIR)/final/engine.def,$(ECO_DEMAPPER_DIR)/final/demapper.def) > $(ECO_FAULTS)/no_change.log 2>&1
 	grep "^FAIL  gates added" $(ECO_FAULTS)/no_change.log
 	@echo "eco-targets-fault: the check failed on each fault"
+
+# files that the ECO writes beside its database, as in flow.mk
+$(ECO_ENGINE_DIR)/final/engine.v $(ECO_ENGINE_DIR)/final/engine.def $(ECO_ENGINE_DIR)/final/engine.spef: | $(ECO_ENGINE_DIR)/final/engine.odb
+	@test -f $@
+
+$(ECO_DEMAPPER_DIR)/final/demapper.def: | $(ECO_DEMAPPER_DIR)/final/demapper.gds
+	@test -f $@

@@ -243,3 +243,18 @@ $(DEMAPPER_DIR)/routed.png: $(DEMAPPER_DIR)/final/demapper.gds flow/demapper_ima
 	$(call demapper_image,$(DEMAPPER_DIR)/final/demapper.def,$@)
 
 images-demapper: $(DEMAPPER_DIR)/floorplan.png $(DEMAPPER_DIR)/placement.png $(DEMAPPER_DIR)/routed.png
+
+# files that a stage writes beside its database
+# They are made by the database's rule. Naming that rule order-only keeps a
+# dry run going and never remakes a stage for a file's date.
+$(ENGINE_DIR)/4_place.v $(ENGINE_DIR)/4_place.def: | $(ENGINE_DIR)/4_place.odb
+	@test -f $@
+
+$(ENGINE_DIR)/final/engine.v $(ENGINE_DIR)/final/engine.def $(ENGINE_DIR)/final/engine.spef: | $(ENGINE_DIR)/final/engine.odb
+	@test -f $@
+
+$(DEMAPPER_DIR)/7_route.v $(DEMAPPER_DIR)/7_route.def: | $(DEMAPPER_DIR)/7_route.odb
+	@test -f $@
+
+$(DEMAPPER_DIR)/final/demapper.def: | $(DEMAPPER_DIR)/final/demapper.gds
+	@test -f $@
