@@ -180,7 +180,9 @@ Scaled high-bit LLRs in the ECO revision
 The two revisions differ in one function and in nothing at the ports.
 In the ECO revision the LLR of every high bit, the three sent at the second cell of each digit pair, is scaled by 3/4 before the clip, and low-bit LLRs are sent as in the base revision.
 For a wide high-bit LLR ``x``, the ECO revision sends ``floor((3x + 2) / 4)`` clipped to ``[-7, +7]``, which is ``x - x/4`` rounded half up.
-The drive maker's qualification of scaled LLRs can be checked against the values below, which are those of the Daisywheel-SDM Specification, section Late change.
+Halves are rounded toward plus infinity, so the scaling is not odd-symmetric: ``x = 6`` gives 5 where ``x = -6`` gives -4, and ``x = 2`` gives 2 where ``x = -2`` gives -1.
+The base revision ships without the scaling because the drive maker's qualification of scaled LLRs is pending, and that qualification must confirm this reading of "rounding half up" before the ECO revision is used.
+The values below are those of the Daisywheel-SDM Specification, section Late change, and ``make model-check-eco`` holds the ECO revision's reference model to them (a copy that rounds half down must fail, ``make model-check-eco-fault``).
 
 ===========  ==============  =============
 wide ``x``   base revision   ECO revision

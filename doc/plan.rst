@@ -779,4 +779,4 @@ The ECO's changes to the combiner, to the model and to the model's self-check ar
 The copy is made again whenever a source or a patch changes, and a patch that does not apply exactly stops the build.
 The testbench needs no patch, because it compares the design with the model.
 The ECO revision has sign-off configurations of its own, with the same limits as the base, whose function checks run on the patched copy (``make function-eco``).
-``make model-check-eco`` runs the model's self-check on the patched model, and then on a copy that rounds half down, which must fail.
+``make model-check-eco`` runs the model's self-check on the patched model, and ``make model-check-eco-fault`` runs it on a copy that rounds half down (tests/cases/eco_half_down.sed), which must fail. Both run in CI and in ``make signoff``.
