@@ -226,7 +226,11 @@ ECO            the ECO script's database, with the 3/4 scaling of     the base t
                the high-bit LLRs                                      GDS and views
 =============  =====================================================  ================================================
 
-The ECO adds no port and leaves the top unchanged, so both revisions of a level have the same abstract outline and pins, which the read-back checks.
+The ECO adds no port, and both revisions share the top's routed DEF.
+That DEF holds for the ECO revision only if the ECO engine keeps the base engine's abstract and timing-model pins, so ``make handoff-check`` compares each level's ECO abstract with the base one byte for byte, leaving out only the comment lines, which name the writer's build.
+It also compares the names, directions and bus widths of the timing models' pins at every corner.
+A pin shape moved in a copy of the ECO engine's abstract fails this comparison in ``make handoff-check-fault``.
+
 Each revision's manifest lists 30 files, 15 a level, and the two manifests show which files the ECO changes.
 
 ==============  ==========================================  ============================================

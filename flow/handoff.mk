@@ -114,6 +114,7 @@ endef
 # flow's variables in their environment.
 handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS timeout $(HANDOFF_CHECK_TIMEOUT)
 handoff_checker = $(handoff_fresh) sta -no_splash -exit flow/handoff_check.tcl
+handoff_comparer = $(handoff_fresh) sta -no_splash -exit flow/handoff_compare.tcl
 
 # base revision
 $(eval $(call handoff_level,base,engine,$(ENGINE_DIR)/final/engine.odb,$(ENGINE_DIR)/final/engine.gds $(ENGINE_DIR)/final/engine.odb))
@@ -126,24 +127,28 @@ $(eval $(call handoff_level,eco,engine,$(ECO_BUILD)/engine/final/engine.odb,$(EC
 $(eval $(call handoff_level,eco,demapper,$(ECO_BUILD)/demapper/final/demapper.def,$(ECO_BUILD)/demapper/final/demapper.gds))
 $(eval $(call handoff_revision,eco))
 
-# The ECO adds no port and leaves the top as it was, so both revisions'
-# abstracts must have the same outline and pins.
-$(HANDOFF_DIR)/eco/work/check_pins.log: $(foreach revision,base eco,$(foreach level,engine demapper,$(HANDOFF_DIR)/$(revision)/$(level)/$(level).lef))
-	@mkdir -p $(@D)
-	for level in engine demapper; do \
-		diff <(grep -E '^ *(SIZE|PIN) ' $(HANDOFF_DIR)/base/$$level/$$level.lef) \
-			<(grep -E '^ *(SIZE|PIN) ' $(HANDOFF_DIR)/eco/$$level/$$level.lef) > $@.new || \
-			{ echo "FAIL the ECO $$level abstract differs from the base one in its outline or pins"; exit 1; }; \
-	done
-	echo "both levels keep their outline and pins" >> $@.new
-	@mv $@.new $@
+# Both revisions share the top's routed DEF, which holds for the ECO only if
+# the ECO engine keeps the base engine's abstract and timing-model pins. The
+# top's own views keep theirs as well, because the ECO adds no port.
+# $(call handoff_compare,LEVEL)
+define handoff_compare
+$(HANDOFF_DIR)/eco/work/compare_$(1).log: $(foreach revision,base eco,$(HANDOFF_DIR)/$(revision)/$(1)/$(1).lef \
+		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(revision)/$(1)/$(1)_%.lib)) flow/handoff_compare.tcl
+	@mkdir -p $$(@D)
+	COMPARE_LEVEL=$(1) COMPARE_BASE=$(HANDOFF_DIR)/base/$(1) COMPARE_ECO=$(HANDOFF_DIR)/eco/$(1) \
+		$$(handoff_comparer) > $$@.new 2>&1 || { grep -E "^FAIL|rror" $$@.new | head -20; exit 1; }
+	@grep "CHECK PASS" $$@.new
+	@mv $$@.new $$@
+endef
 
-handoff-check-eco: $(HANDOFF_DIR)/eco/work/check_pins.log
+$(foreach level,engine demapper,$(eval $(call handoff_compare,$(level))))
+
+handoff-check-eco: $(HANDOFF_DIR)/eco/work/compare_engine.log $(HANDOFF_DIR)/eco/work/compare_demapper.log
 
 # faults that the read-back must refuse
 HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/fault
 
-handoff-check-fault: $(HANDOFF_FAULT_DIR)/check.log
+handoff-check-fault: $(addprefix $(HANDOFF_FAULT_DIR)/,check.log compare.log)
 
 $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
 		$(HANDOFF_DIR)/base/work/engine_gds.txt flow/handoff_check.tcl flow/handoff_abstract.tcl \
@@ -168,3 +173,21 @@ $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)
 	grep -q "engine.lef has a pin stall_n that engine.v lacks" $(@D)/abstract_run.log
 	grep -hE "^FAIL" $(@D)/check_run.log $(@D)/abstract_run.log > $@
 	@echo "the read-back failed on the constraints with a procedure call and on the renamed pin, as it must"
+
+# an ECO engine with a moved pin in its abstract and an input turned output
+# in its slow timing model
+$(HANDOFF_FAULT_DIR)/compare.log: $(foreach revision,base eco,$(HANDOFF_DIR)/$(revision)/engine/engine.lef \
+		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(revision)/engine/engine_%.lib)) flow/handoff_compare.tcl \
+		tests/cases/handoff_moved_pin.awk tests/cases/handoff_output_pin.sed
+	@mkdir -p $(@D)/eco_engine
+	awk -f tests/cases/handoff_moved_pin.awk $(HANDOFF_DIR)/eco/engine/engine.lef > $(@D)/eco_engine/engine.lef
+	! cmp -s $(@D)/eco_engine/engine.lef $(HANDOFF_DIR)/eco/engine/engine.lef
+	sed -f tests/cases/handoff_output_pin.sed $(HANDOFF_DIR)/eco/engine/engine_slow.lib > $(@D)/eco_engine/engine_slow.lib
+	! cmp -s $(@D)/eco_engine/engine_slow.lib $(HANDOFF_DIR)/eco/engine/engine_slow.lib
+	cp $(HANDOFF_DIR)/eco/engine/engine_typical.lib $(HANDOFF_DIR)/eco/engine/engine_fast.lib $(@D)/eco_engine/
+	! COMPARE_LEVEL=engine COMPARE_BASE=$(HANDOFF_DIR)/base/engine COMPARE_ECO=$(@D)/eco_engine \
+		$(handoff_comparer) > $(@D)/eco_engine/compare_run.log 2>&1
+	grep -q "^FAIL pin stall of the ECO engine abstract differs from the base: \"RECT " $(@D)/eco_engine/compare_run.log
+	grep -q "^FAIL pin stall is output in the ECO engine_slow.lib, input in the base$$" $(@D)/eco_engine/compare_run.log
+	grep -hE "^FAIL" $(@D)/eco_engine/compare_run.log > $@
+	@echo "the ECO abstract comparison failed on the moved pin and the turned pin, as it must"
