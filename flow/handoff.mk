@@ -63,9 +63,7 @@ $(HANDOFF_DIR)/$(1)/work/$(2)_plain_%.log: $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc
 
 $(HANDOFF_DIR)/$(1)/work/$(2)_gds.txt: $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 	@mkdir -p $$(@D)
-	$$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-		tops = layout.top_cells(); box = tops[0].dbbox(); \
-		print(tops[0].name if len(tops) == 1 else "several", box.width(), box.height())' $$< > $$@.new
+	$$(call handoff_outline,$$<) > $$@.new
 	@mv $$@.new $$@
 
 $(HANDOFF_DIR)/$(1)/work/check_$(2)_abstract.log: $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
@@ -116,6 +114,11 @@ handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS t
 handoff_checker = $(handoff_fresh) sta -no_splash -exit flow/handoff_check.tcl
 handoff_comparer = $(handoff_fresh) sta -no_splash -exit flow/handoff_compare.tcl
 
+# top cell and its size in a GDS: $(call handoff_outline,GDS)
+handoff_outline = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	tops = layout.top_cells(); box = tops[0].dbbox(); \
+	print(tops[0].name if len(tops) == 1 else "several", box.width(), box.height())' $(1)
+
 # base revision
 $(eval $(call handoff_level,base,engine,$(ENGINE_DIR)/final/engine.odb,$(ENGINE_DIR)/final/engine.gds $(ENGINE_DIR)/final/engine.odb))
 $(eval $(call handoff_level,base,demapper,$(DEMAPPER_DIR)/final/demapper.def,$(DEMAPPER_DIR)/final/demapper.gds))
@@ -148,7 +151,7 @@ handoff-check-eco: $(HANDOFF_DIR)/eco/work/compare_engine.log $(HANDOFF_DIR)/eco
 # faults that the read-back must refuse
 HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/fault
 
-handoff-check-fault: $(addprefix $(HANDOFF_FAULT_DIR)/,check.log compare.log)
+handoff-check-fault: $(addprefix $(HANDOFF_FAULT_DIR)/,check.log spef.log liberty.log gds.log compare.log)
 
 $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
 		$(HANDOFF_DIR)/base/work/engine_gds.txt flow/handoff_check.tcl flow/handoff_abstract.tcl \
@@ -173,6 +176,48 @@ $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)
 	grep -q "engine.lef has a pin stall_n that engine.v lacks" $(@D)/abstract_run.log
 	grep -hE "^FAIL" $(@D)/check_run.log $(@D)/abstract_run.log > $@
 	@echo "the read-back failed on the constraints with a procedure call and on the renamed pin, as it must"
+
+# a SPEF without the net of one input
+$(HANDOFF_FAULT_DIR)/spef.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
+		flow/handoff_check.tcl tests/cases/handoff_dropped_net.awk
+	@mkdir -p $(@D)/spef
+	awk -f tests/cases/handoff_dropped_net.awk $(HANDOFF_DIR)/base/engine/engine_slow.spef > $(@D)/spef/engine_slow.spef
+	! cmp -s $(@D)/spef/engine_slow.spef $(HANDOFF_DIR)/base/engine/engine_slow.spef
+	! CHECK_LEVEL=engine CHECK_DIR=$(HANDOFF_DIR)/base/engine CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_SPEF=$(@D)/spef/engine_slow.spef CHECK_WRITER_LOG=$(HANDOFF_DIR)/base/work/engine_sdc_func_slow.log \
+		CHECK_PLAIN_LOG=$(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
+		$(handoff_checker) > $(@D)/spef/check_run.log 2>&1
+	grep -q "^FAIL engine_slow.spef leaves the driver stall unannotated$$" $(@D)/spef/check_run.log
+	grep -hE "^FAIL" $(@D)/spef/check_run.log > $@
+	@echo "the read-back failed on the SPEF without the stall net, as it must"
+
+# a timing model with a renamed pin
+$(HANDOFF_FAULT_DIR)/liberty.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
+		flow/handoff_check.tcl tests/cases/handoff_renamed_model_pin.sed
+	@mkdir -p $(@D)/liberty
+	sed -f tests/cases/handoff_renamed_model_pin.sed $(HANDOFF_DIR)/base/engine/engine_slow.lib > $(@D)/liberty/engine_slow.lib
+	! cmp -s $(@D)/liberty/engine_slow.lib $(HANDOFF_DIR)/base/engine/engine_slow.lib
+	! CHECK_LEVEL=engine CHECK_DIR=$(HANDOFF_DIR)/base/engine CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_LIBERTY=$(@D)/liberty/engine_slow.lib CHECK_WRITER_LOG=$(HANDOFF_DIR)/base/work/engine_sdc_func_slow.log \
+		CHECK_PLAIN_LOG=$(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
+		$(handoff_checker) > $(@D)/liberty/check_run.log 2>&1
+	grep -q "^FAIL engine_slow.lib has no pin stall$$" $(@D)/liberty/check_run.log
+	grep -q "^FAIL engine_slow.lib has a pin stall_n that engine.v lacks$$" $(@D)/liberty/check_run.log
+	grep -hE "^FAIL" $(@D)/liberty/check_run.log > $@
+	@echo "the read-back failed on the timing model with the renamed pin, as it must"
+
+# a GDS with a second top cell
+$(HANDOFF_FAULT_DIR)/gds.log: $(HANDOFF_DIR)/base/engine/engine.gds $(HANDOFF_DIR)/base/engine/engine.lef \
+		$(HANDOFF_DIR)/base/engine/engine.v flow/handoff_abstract.tcl flow/libraries.tcl tests/cases/handoff_two_top_cells.py
+	@mkdir -p $(@D)/gds
+	$(PYTHON_EXE) tests/cases/handoff_two_top_cells.py $(HANDOFF_DIR)/base/engine/engine.gds $(@D)/gds/engine.gds
+	! cmp -s $(@D)/gds/engine.gds $(HANDOFF_DIR)/base/engine/engine.gds
+	$(call handoff_outline,$(@D)/gds/engine.gds) > $(@D)/gds/engine_gds.txt
+	! CHECK_LEVEL=engine CHECK_DIR=$(HANDOFF_DIR)/base/engine CHECK_GDS="$$(cat $(@D)/gds/engine_gds.txt)" \
+		$(handoff_fresh) openroad -exit -no_splash -threads 4 flow/handoff_abstract.tcl > $(@D)/gds/abstract_run.log 2>&1
+	grep -q "^FAIL the GDS has more than one top cell" $(@D)/gds/abstract_run.log
+	grep -hE "^FAIL" $(@D)/gds/abstract_run.log > $@
+	@echo "the read-back failed on the GDS with two top cells, as it must"
 
 # an ECO engine with a moved pin in its abstract and an input turned output
 # in its slow timing model

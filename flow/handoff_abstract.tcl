@@ -55,7 +55,10 @@ if {[lsort $supplies] ne {VDD VSS}} {
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 lassign $::env(CHECK_GDS) gds_name gds_width gds_height
-if {$gds_name ne $level || abs($gds_width - $width) > 0.001 || abs($gds_height - $height) > 0.001} {
+if {$gds_name eq "several"} {
+    puts "FAIL the GDS has more than one top cell, so it is no layout of $level alone"
+    incr failures
+} elseif {$gds_name ne $level || abs($gds_width - $width) > 0.001 || abs($gds_height - $height) > 0.001} {
     puts "FAIL $level.lef is $width x $height um, the GDS top cell $gds_name is $gds_width x $gds_height um"
     incr failures
 }

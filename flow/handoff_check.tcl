@@ -104,6 +104,9 @@ puts "netlist: [llength $ports] ports, [llength [get_cells *]] instances"
 
 # parasitics
 set spef $folder/${level}_$corner_role.spef
+if {[info exists ::env(CHECK_SPEF)]} {
+    set spef $::env(CHECK_SPEF)
+}
 foreach complaint [complaints [list read_spef $spef]] {
     fail "read_spef: $complaint"
 }
@@ -121,14 +124,16 @@ foreach line [split $text "\n"] {
     if {[regexp {partially} $line]} break
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    # get_nets -of_objects refuses a port, so a port's net is found by its name
     if {![llength $pin]} {
         set pin [get_ports -quiet $name]
+        set net [get_nets -quiet $name]
     }
     if {![llength $pin]} {
         fail "unannotated driver $name is not in $level.v"
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 : 0}]
     if {$loads > 0} {
         incr loaded
@@ -142,7 +147,9 @@ foreach line [split $text "\n"] {
 if {$loaded > 5} {
     fail "[file tail $spef] leaves [expr {$loaded - 5}] more drivers with loads unannotated"
 }
-puts "parasitics: every driver with a load annotated, $dangling drivers without a load"
+if {!$loaded} {
+    puts "parasitics: every driver with a load annotated, $dangling drivers without a load"
+}
 
 # constraints
 foreach complaint [complaints [list read_sdc $sdc]] {
@@ -199,6 +206,9 @@ foreach side {max min} {
 
 # timing model
 set liberty $folder/${level}_$corner_role.lib
+if {[info exists ::env(CHECK_LIBERTY)]} {
+    set liberty $::env(CHECK_LIBERTY)
+}
 foreach complaint [complaints [list read_liberty $liberty]] {
     fail "read_liberty: $complaint"
 }
@@ -215,8 +225,15 @@ if {![llength $model]} {
         }
     }
     set model_pins [lsort $model_pins]
-    if {$model_pins ne $ports} {
-        fail "[file tail $liberty] has [llength $model_pins] pins against [llength $ports] ports in $level.v"
+    foreach port $ports {
+        if {$port ni $model_pins} {
+            fail "[file tail $liberty] has no pin $port"
+        }
+    }
+    foreach pin $model_pins {
+        if {$pin ni $ports} {
+            fail "[file tail $liberty] has a pin $pin that $level.v lacks"
+        }
     }
     puts "timing model: [llength $model_pins] pins"
 }
