@@ -128,6 +128,90 @@ $(CHECKS_DIR)/scan_shift/demapper.log: $(DEMAPPER_DIR)/4_place.odb $(DEMAPPER_SC
 
 scan-shift-demapper: $(CHECKS_DIR)/scan_shift/demapper.log
 
+# scan flush of the final netlists
+# Hold repair after placement puts buffers into the chains and the ECO rewires
+# the combiner, so the delivered netlists are flushed again. Every link of the
+# tables is also traced through the netlists, where a reordered chain shows by
+# name.
+FLUSH_DIR = $(CHECKS_DIR)/scan_flush
+ECO_BUILD ?= $(FLOW_BUILD)/eco
+FLUSH_LIBERTY := $(filter %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(SCAN_LIBERTY))
+
+# Clock tree repair sizes the clock gates up. The kit's gates differ only in
+# drive, so each one takes the model of macros/ under its own name.
+$(CHECKS_DIR)/clock_gates.v: macros/ICGx1_ASAP7_75t_L.sv $(FLUSH_LIBERTY) checks.mk
+	@mkdir -p $(@D)
+	for cell in $$(grep -ohE "cell \(ICG[^)]+\)" $(FLUSH_LIBERTY) | sed -E 's/cell \((.*)\)/\1/' | grep -vx ICGx1_ASAP7_75t_L); do \
+		sed "s/\bICGx1_ASAP7_75t_L\b/$$cell/" $<; \
+	done > $@.new
+	grep -q "^module ICGx2_ASAP7_75t_L" $@.new
+	@mv $@.new $@
+
+FLUSH_MODELS = $(SCAN_MODELS) $(CHECKS_DIR)/clock_gates.v
+
+# $(call scan_flush,OUT_DIR,LOG,ARGUMENTS)
+# The shift runs even when a link is broken, so that both show in the log.
+scan_flush = { rm -rf $(1); start=$$(date +%s); \
+	python3 scripts/scan_shift.py --trace --drop-physical --models $(FLUSH_MODELS) --out $(1) $(3) > $(2) 2>&1; traced=$$?; \
+	if test -s $(1)/files.f; then timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,scan_shift_tb,1) >> $(2) 2>&1; \
+		shifted=$$?; else shifted=1; fi; \
+	echo "scan flush: $$(( $$(date +%s) - start )) s, trace exit $$traced, shift exit $$shifted" >> $(2); \
+	test $$traced = 0 && test $$shifted = 0 && grep -q "SCAN PASS" $(2); }
+
+flush_result = grep -E "SCAN PASS|scan trace: buffers|scan flush:" $(1)
+
+demapper_flush = --top demapper --netlist $(DEMAPPER_DIR)/7_route.v --netlist $(1) \
+	--chains $(DEMAPPER_DIR)/scan_chains.tsv \
+	$(foreach placement,u_engine_0:0 u_engine_1:2 u_engine_2:4 u_engine_3:6,--chains $(ENGINE_DIR)/scan_chains.tsv@$(placement)) \
+	--clock clk --clock ctrl_clk
+
+FLUSH_INPUTS = scripts/scan_shift.py $(FLUSH_MODELS)
+
+# $(call flush_level,NAME,LAYOUTS,ARGUMENTS)
+define flush_level
+$(FLUSH_DIR)/$(1).log: $(2) $(FLUSH_INPUTS)
+	@mkdir -p $$(@D)
+	$$(call scan_flush,$(FLUSH_DIR)/$(1),$$@.new,$(3)) || \
+		{ grep -E "FAIL|rror|scan shift|scan flush" $$@.new | head -8; exit 1; }
+	@$$(call flush_result,$$@.new)
+	@mv $$@.new $$@
+endef
+
+ECO_ENGINE_FINAL := $(ECO_BUILD)/engine/final/engine
+
+$(eval $(call flush_level,engine,$(ENGINE_DIR)/final/engine.odb,$(call engine_scan,$(ENGINE_DIR)/final/engine.v)))
+$(eval $(call flush_level,demapper,$(DEMAPPER_DIR)/7_route.odb $(ENGINE_DIR)/final/engine.odb,$(call demapper_flush,$(ENGINE_DIR)/final/engine.v)))
+
+# The ECO adds no flop, so the base tables hold for the ECO engine, and the top
+# is the base top with the ECO engine.
+$(eval $(call flush_level,engine_eco,$(ECO_ENGINE_FINAL).odb,$(call engine_scan,$(ECO_ENGINE_FINAL).v)))
+$(eval $(call flush_level,demapper_eco,$(DEMAPPER_DIR)/7_route.odb $(ECO_ENGINE_FINAL).odb,$(call demapper_flush,$(ECO_ENGINE_FINAL).v)))
+
+.PHONY: scan-flush scan-flush-engine scan-flush-demapper scan-flush-engine-eco scan-flush-demapper-eco scan-flush-fault
+
+scan-flush-engine: $(FLUSH_DIR)/engine.log
+scan-flush-demapper: $(FLUSH_DIR)/demapper.log
+scan-flush-engine-eco: $(FLUSH_DIR)/engine_eco.log
+scan-flush-demapper-eco: $(FLUSH_DIR)/demapper_eco.log
+
+scan-flush: scan-flush-engine scan-flush-demapper scan-flush-engine-eco scan-flush-demapper-eco
+
+# the flush must fail on the final ECO engine with one link cut, and with two
+# stages exchanged
+scan-flush-fault: $(ECO_ENGINE_FINAL).odb $(FLUSH_INPUTS) tests/cases/scan_fault.py
+	@mkdir -p $(FAULTS_DIR)
+	python3 tests/cases/scan_fault.py $(ECO_ENGINE_FINAL).v $(ENGINE_DIR)/scan_chains.tsv \
+		$(FAULTS_DIR)/engine_eco_cut.v cut 1 100
+	! $(call scan_flush,$(FAULTS_DIR)/flush_cut,$(FAULTS_DIR)/flush_cut.log,$(call engine_scan,$(FAULTS_DIR)/engine_eco_cut.v))
+	grep -m1 "SCAN FAIL link: chain 1 position 100 .* SI is open" $(FAULTS_DIR)/flush_cut.log
+	grep -m1 "SCAN FAIL edge .*: scan_out\[1\] is x" $(FAULTS_DIR)/flush_cut.log
+	python3 tests/cases/scan_fault.py $(ECO_ENGINE_FINAL).v $(ENGINE_DIR)/scan_chains.tsv \
+		$(FAULTS_DIR)/engine_eco_swap.v swap 0 50
+	! $(call scan_flush,$(FAULTS_DIR)/flush_swap,$(FAULTS_DIR)/flush_swap.log,$(call engine_scan,$(FAULTS_DIR)/engine_eco_swap.v))
+	grep -m1 "SCAN FAIL link: chain 0 position 5[012] .* comes from" $(FAULTS_DIR)/flush_swap.log
+	grep -m1 "SCAN FAIL edge .*: chain 0 position 5[01] " $(FAULTS_DIR)/flush_swap.log
+	@echo "scan-flush-fault: the flush failed on the cut link and on the exchanged stages, as it must"
+
 # each check must fail on its bad input in tests/cases, for the reason named
 FAULTS_DIR = $(CHECKS_DIR)/faults
 

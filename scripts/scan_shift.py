@@ -82,6 +82,223 @@ def reference(instance, name):
     return path + "\\" + name + " .QN"
 
 
+# netlist statements, nets bit by bit
+DECLARATION = re.compile(r"(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.*)", re.S)
+INSTANCE_STATEMENT = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+SELECT = re.compile(r"([A-Za-z_][\w$]*)\s*\[(\d+)(?::(\d+))?\]")
+MODEL_PORT = re.compile(r"\b(input|output|inout)\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_][\w$]*)")
+
+
+def span(msb, lsb):
+    step = -1 if msb >= lsb else 1
+    return list(range(msb, lsb + step, step))
+
+
+def expand(expression, vectors):
+    expression = expression.strip()
+    if not expression:
+        return []
+    if expression.startswith("{"):
+        return [bit for part in expression.strip("{}").split(",") for bit in expand(part, vectors)]
+    if expression.startswith("\\"):
+        return [expression[1:].strip()]
+    select = SELECT.fullmatch(expression)
+    if select:
+        name, msb, lsb = select.group(1), int(select.group(2)), select.group(3)
+        if lsb is None:
+            return [f"{name}[{msb}]"]
+        return [f"{name}[{bit}]" for bit in span(msb, int(lsb))]
+    if expression in vectors:
+        return [f"{expression}[{bit}]" for bit in span(*vectors[expression])]
+    return [expression]
+
+
+def pin_bits(pin, count, ports):
+    if pin in ports and ports[pin][1] is not None:
+        return [f"{pin}[{bit}]" for bit in span(ports[pin][1], ports[pin][2])]
+    if count != 1:
+        return [f"{pin}[{bit}]" for bit in range(count - 1, -1, -1)]
+    return [pin]
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.cells = {}
+        self.drivers = {}
+
+
+def read_models(paths):
+    modules = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*module\s+([\w$]+)(.*?)^\s*endmodule", text, re.S | re.M):
+            module = modules.setdefault(match.group(1), Module(match.group(1)))
+            for direction, msb, lsb, name in MODEL_PORT.findall(match.group(2)):
+                module.ports.setdefault(name, (direction, int(msb) if msb else None, int(lsb) if lsb else None))
+    return modules
+
+
+def read_netlist(path, modules):
+    text = Path(path).read_text()
+    for match in re.finditer(r"^\s*module\s+([\w$]+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule", text, re.S | re.M):
+        module = Module(match.group(1))
+        vectors = {}
+        for statement in match.group(3).split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            declared = DECLARATION.fullmatch(statement)
+            if declared:
+                direction, msb, lsb, names = declared.groups()
+                for name in names.split(","):
+                    name = name.strip().lstrip("\\").strip()
+                    if msb:
+                        vectors[name] = (int(msb), int(lsb))
+                    if direction != "wire":
+                        module.ports[name] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
+                continue
+            instance = INSTANCE_STATEMENT.fullmatch(statement)
+            if not instance or instance.group(1) in ("assign", "module"):
+                sys.exit(f"scan shift: {path}: cannot read the statement '{statement[:80]}'")
+            master, name, body = instance.groups()
+            module.cells[name.lstrip("\\")] = (master, {pin: expand(expression, vectors) for pin, expression in PIN.findall(body)})
+        modules[module.name] = module
+    return modules
+
+
+def index_drivers(modules):
+    for module in modules.values():
+        if not module.cells:
+            continue
+        for name, (direction, msb, lsb) in module.ports.items():
+            if direction == "input":
+                for bit in ([name] if msb is None else [f"{name}[{b}]" for b in span(msb, lsb)]):
+                    module.drivers[bit] = ("port", bit)
+        for name, (master, pins) in module.cells.items():
+            ports = modules[master].ports if master in modules else {}
+            for pin, nets in pins.items():
+                if ports.get(pin, ("input",))[0] != "output":
+                    continue
+                for bit, net in zip(pin_bits(pin, len(nets), ports), nets):
+                    module.drivers[net] = (name, bit)
+
+
+def connection(modules, parent, instance, bit):
+    master, pins = parent.cells[instance]
+    pin = bit.split("[")[0]
+    nets = pins.get(pin, [])
+    for candidate, net in zip(pin_bits(pin, len(nets), modules[master].ports), nets):
+        if candidate == bit:
+            return net
+    return None
+
+
+# source of a net through buffers, inverters and partition ports
+def trace_back(modules, top, path, net):
+    buffers = []
+    inverters = 0
+    while True:
+        module = modules_at(modules, top, path)
+        driver = module.drivers.get(net)
+        if driver is None:
+            return ("open", "/".join(path + (net,))), buffers, inverters
+        cell, pin = driver
+        if cell == "port":
+            if not path:
+                return ("port", pin), buffers, inverters
+            parent = modules_at(modules, top, path[:-1])
+            net = connection(modules, parent, path[-1], pin)
+            path = path[:-1]
+            if net is None:
+                return ("open", "/".join(path + (pin,))), buffers, inverters
+            continue
+        master, pins = module.cells[cell]
+        if master in modules and modules[master].cells:
+            path = path + (cell,)
+            net = pin
+            continue
+        if re.match(r"(BUF|HB)", master):
+            buffers.append(master)
+        elif re.match(r"(CK)?INV", master):
+            inverters += 1
+        elif re.match(r"SDF", master) and pin == "QN":
+            return ("flop", path, cell), buffers, inverters
+        else:
+            return ("cell", f"{'/'.join(path + (cell,))} ({master} pin {pin})"), buffers, inverters
+        net = (pins.get("A") or [None])[0]
+        if net is None:
+            return ("open", "/".join(path + (cell, "A"))), buffers, inverters
+
+
+def modules_at(modules, top, path):
+    module = modules[top]
+    for instance in path:
+        module = modules[module.cells[instance][0]]
+    return module
+
+
+def shown(source):
+    if source[0] == "flop":
+        return ".".join(source[1] + (source[2],))
+    if source[0] == "port":
+        return f"port {source[1]}"
+    return f"{source[0]} {source[1]}"
+
+
+# Every link of the tables is traced in the netlist: the SI of each flop must
+# lead back to the flop before it, or to scan_in, and scan_out to the last one.
+def trace_chains(args, chains, models):
+    modules = read_models(models)
+    for path in args.netlist:
+        read_netlist(path, modules)
+    index_drivers(modules)
+    failures = 0
+    masters = {}
+    for chain, stages in sorted(chains.items()):
+        links = []
+        expected = ("port", f"{args.scan_in}[{chain}]")
+        for position, (instance, name) in enumerate(stages):
+            path = (instance,) if instance else ()
+            module = modules_at(modules, args.top, path)
+            nets = module.cells[name][1].get("SI", [])
+            source, buffers, inverters = trace_back(modules, args.top, path, nets[0]) if nets else (("open", ""), [], 0)
+            links.append((position, source, expected, buffers, inverters))
+            expected = ("flop", path, name)
+        source, buffers, inverters = trace_back(modules, args.top, (), f"{args.scan_out}[{chain}]")
+        links.append((len(stages), source, expected, buffers, inverters))
+        buffered = 0
+        inverting = 0
+        for position, source, expected, buffers, inverters in links:
+            for master in buffers:
+                masters[master] = masters.get(master, 0) + 1
+            buffered += len(buffers)
+            inverting += inverters
+            if position == len(stages):
+                end = f"{args.scan_out}[{chain}]"
+            else:
+                instance, name = stages[position]
+                end = f"position {position} ({(instance + '.' if instance else '') + name}) SI"
+            if source[0] == "open":
+                problem = f"is open at {source[1]}" if source[1] else "is open"
+            elif source != expected:
+                problem = f"comes from {shown(source)}, the table has {shown(expected)}"
+            elif inverters % 2:
+                problem = f"passes {inverters} inverters"
+            else:
+                continue
+            failures += 1
+            if failures <= 20:
+                print(f"SCAN FAIL link: chain {chain} {end} {problem}")
+        print(f"scan trace: chain {chain}, {len(stages)} flops, {len(links)} links, "
+              f"{sum(1 for link in links if link[3])} with buffers, {buffered} buffers, {inverting} inverters")
+    summary = ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))
+    print(f"scan trace: buffers in the chains: {summary or 'none'}")
+    return failures
+
+
 # Every chain is loaded several times from scan_in. Each load is checked as it
 # leaves at scan_out one chain length later, and in every flop of the table
 # right after it is in place, because a swap of two stages shows only there.
@@ -221,6 +438,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--trace", action="store_true", help="trace every link of the tables in the netlists")
+    parser.add_argument("--drop-physical", action="store_true",
+                        help="simulate copies of the netlists without the cells that connect nothing")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -249,13 +469,30 @@ def main():
             continue
         if entry["connected"]:
             sys.exit(f"scan shift: no model for {master}")
-        empty.append(f"module {master};\nendmodule\n")
-    (out / "physical_cells.v").write_text("\n".join(empty))
+        empty.append(master)
+    (out / "physical_cells.v").write_text("\n".join(f"module {master};\nendmodule\n" for master in empty))
+
+    # Fill, decap and tap cells of a routed level run to hundreds of thousands
+    # of instances, which cost the simulator minutes and hold no logic.
+    netlists = args.netlist
+    if args.drop_physical and empty:
+        physical = re.compile(rf"^\s*(?:{'|'.join(map(re.escape, empty))})\s+\S+\s*\(\s*\);\s*$\n?", re.M)
+        netlists = []
+        for index, path in enumerate(args.netlist):
+            text, dropped = physical.subn("", Path(path).read_text())
+            copy = out / f"{index}_{Path(path).name}"
+            copy.write_text(text)
+            netlists.append(str(copy))
+            print(f"scan shift: {path} simulated as {copy}, without its {dropped} cells that connect nothing")
 
     write_bench(args, chains, ports, out)
-    files = args.models + args.netlist + [str(out / "physical_cells.v"), str(out / "scan_shift_tb.sv")]
+    files = args.models + netlists + [str(out / "physical_cells.v"), str(out / "scan_shift_tb.sv")]
     (out / "files.f").write_text("\n".join(files) + "\n")
     print(f"scan shift: {args.top}, {len(chains)} chains, bench in {out}")
+
+    # The bench is written first, so that a broken link is also shown by the shift.
+    if args.trace and trace_chains(args, chains, args.models):
+        sys.exit("scan shift: the chain tables do not match the netlist's links")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# faults for the scan shift check in a copy of a placed netlist: an open SI
-# (cut), or a stage and the next one exchanged while the chain table keeps the
-# old order (swap)
+# faults for the scan shift check in a copy of a placed or final netlist: an
+# open SI (cut), or a stage and the next one exchanged while the chain table
+# keeps the old order (swap)
 
 import re
 import sys
