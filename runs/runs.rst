@@ -28,5 +28,5 @@ overflow is that of the route after the clock tree, with a quarter of every
 layer kept for detailed routing (the floorplan's own global route of the
 engine ends one track over at the lane 1 table, see engine_margin.rst).
 Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
-slack before and after the restructure), llr_tag_removal.rst and
-mutant_survivors.rst.
+slack before and after the restructure), llr_tag_removal.rst,
+mutant_survivors.rst and scan_flush.rst (scan flush of the final netlists).
