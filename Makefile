@@ -92,7 +92,7 @@ model-check-fault:
 # make -n signoff runs nothing.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff.status
-OWN_CHECKS := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper reset-xcheck \
+OWN_CHECKS := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault reset-xcheck \
 	random-start own-sim-faults loop-proof loop-proof-fault loop-paths model-check-eco model-check-eco-fault \
 	eco-targets eco-targets-fault handoff handoff-check
 
