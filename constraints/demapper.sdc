@@ -35,7 +35,16 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
 # scan enable
 # scan_en is static in each mode: low in functional mode, high while the chains shift.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
+    source constraints/scan_enable.sdc
+    # Every load of scan_en behind its buffer tree is held at 1, but the clock
+    # gates' test enables (SE) are left free. A case value on SE settles the
+    # conditions of the gate's clock arcs, and the timer then passes no rising
+    # edge to GCLK and leaves every register behind the gate unclocked.
+    dict for {value pins} [scan_enable_loads [get_nets scan_en] 1] {
+        if {[llength $pins]} {
+            set_case_analysis $value [get_pins $pins]
+        }
+    }
 } else {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -75,6 +84,17 @@ set_input_delay {*}$core_side -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+
+# scan enable in shift mode
+# The clock gates' test enables are left free of case values, so scan_en is
+# timed to them like the scan data.
+if {$mode eq "shift"} {
+    if {![info exists ::env(NO_DRIVING_CELL)]} {
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_en]
+    }
+    set_input_delay {*}$core_side -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+}
 
 # ingress from the flash channel fabric
 set_input_delay {*}$core_side -max 500 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tvalid s_axis_tlast s_axis_tuser*}]
