@@ -143,7 +143,7 @@ handoff-check-eco: $(HANDOFF_DIR)/eco/work/check_pins.log
 # faults that the read-back must refuse
 HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/fault
 
-handoff-check-fault: $(HANDOFF_FAULT_DIR)/check.log
+handoff-check-fault: $(HANDOFF_FAULT_DIR)/check.log $(HANDOFF_FAULT_DIR)/timing.log
 
 $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
 		$(HANDOFF_DIR)/base/work/engine_gds.txt flow/handoff_check.tcl flow/handoff_abstract.tcl \
@@ -168,3 +168,28 @@ $(HANDOFF_FAULT_DIR)/check.log: $(call handoff_files,base,engine) $(HANDOFF_DIR)
 	grep -q "engine.lef has a pin stall_n that engine.v lacks" $(@D)/abstract_run.log
 	grep -hE "^FAIL" $(@D)/check_run.log $(@D)/abstract_run.log > $@
 	@echo "the read-back failed on the constraints with a procedure call and on the renamed pin, as it must"
+
+# Shift-mode constraints that hold scan_en at its port must fail on the
+# registers behind the clock gates, and a writer's slack that the open timer
+# does not reach must fail on the difference.
+$(HANDOFF_FAULT_DIR)/timing.log: $(call handoff_files,base,engine) \
+		$(HANDOFF_DIR)/base/work/engine_plain_func_slow.log $(HANDOFF_DIR)/base/work/engine_plain_shift_slow.log \
+		flow/handoff_check.tcl tests/cases/handoff_port_case.sed tests/cases/handoff_slack_apart.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/handoff_port_case.sed $(HANDOFF_DIR)/base/engine/engine_shift_slow.sdc > $(@D)/engine_shift_slow.sdc
+	! cmp -s $(@D)/engine_shift_slow.sdc $(HANDOFF_DIR)/base/engine/engine_shift_slow.sdc
+	! CHECK_LEVEL=engine CHECK_DIR=$(HANDOFF_DIR)/base/engine CHECK_MODE=shift CHECK_CORNER=slow \
+		CHECK_SDC=$(@D)/engine_shift_slow.sdc CHECK_WRITER_LOG=$(HANDOFF_DIR)/base/work/engine_sdc_shift_slow.log \
+		CHECK_PLAIN_LOG=$(HANDOFF_DIR)/base/work/engine_plain_shift_slow.log \
+		$(handoff_checker) > $(@D)/port_case_run.log 2>&1
+	grep -q "register clock pins see no clock or only one of its edges" $(@D)/port_case_run.log
+	grep -q "^FAIL endpoint .* is not timed (unconstrained endpoints)" $(@D)/port_case_run.log
+	sed -f tests/cases/handoff_slack_apart.sed $(HANDOFF_DIR)/base/work/engine_sdc_func_slow.log > $(@D)/engine_sdc_func_slow.log
+	! cmp -s $(@D)/engine_sdc_func_slow.log $(HANDOFF_DIR)/base/work/engine_sdc_func_slow.log
+	! CHECK_LEVEL=engine CHECK_DIR=$(HANDOFF_DIR)/base/engine CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_WRITER_LOG=$(@D)/engine_sdc_func_slow.log CHECK_PLAIN_LOG=$(HANDOFF_DIR)/base/work/engine_plain_func_slow.log \
+		$(handoff_checker) > $(@D)/slack_apart_run.log 2>&1
+	grep -q "worst slack max is .* ps in the open timer and 120.076 ps in the writer's session, more than .* ps apart" \
+		$(@D)/slack_apart_run.log
+	grep -hE "^FAIL" $(@D)/port_case_run.log $(@D)/slack_apart_run.log > $@
+	@echo "the read-back failed on scan_en held at its port and on a writer's slack out of tolerance, as it must"

@@ -157,6 +157,88 @@ foreach side {max min} {
     report_worst_slack -$side -digits 3
 }
 
+# clocked registers
+# A register clock pin must see a clock and both of its edges. A clock gate
+# whose clock arcs are settled by a case value passes one edge only, and
+# every register behind it is then left untimed.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+    set clocked [llength [get_property $pin clocks]]
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            set clocked 0
+        }
+    }
+    if {!$clocked} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {![llength $clock_pins]} {
+    fail "no register clock pin found"
+} elseif {[llength $unclocked]} {
+    fail "[llength $unclocked] of [llength $clock_pins] register clock pins see no clock or only one of its edges, first [lindex $unclocked 0]"
+} else {
+    puts "clocks: every one of [llength $clock_pins] register clock pins sees both clock edges"
+}
+
+# constrained endpoints
+# check_setup must list nothing but ports and endpoints that an exception
+# alone times, such as the asynchronous resets under set_max_delay, which
+# have a timed path all the same.
+close [file tempfile log]
+log_begin $log
+check_setup -verbose
+log_end
+set source [open $log]
+set text [read $source]
+close $source
+file delete $log
+set warning ""
+set direction ""
+set untimed 0
+set exception_timed 0
+foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count warning]} {
+        if {[regexp {^unconstrained endpoints?$} $warning]} {
+            set direction -to
+        } elseif {[regexp {^input ports? missing set_input_delay$} $warning]} {
+            set direction -from
+        } elseif {[regexp {^output ports? missing set_output_delay$} $warning]} {
+            set direction -to
+        } else {
+            set direction ""
+            fail "check_setup: $count $warning"
+        }
+        continue
+    }
+    if {$warning eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+        fail "check_setup: unparsed line: $line"
+        continue
+    }
+    if {$direction eq ""} continue
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    if {[llength $object] && [llength [find_timing_paths $direction $object -path_delay max]]} {
+        incr exception_timed
+    } else {
+        incr untimed
+        if {$untimed <= 5} {
+            fail "[dict get {-to endpoint -from input} $direction] $name is not timed ($warning)"
+        }
+    }
+}
+if {$untimed > 5} {
+    fail "[expr {$untimed - 5}] more ports and endpoints are not timed"
+}
+if {!$untimed} {
+    puts "constrained: every port and endpoint timed, $exception_timed of them by an exception alone"
+}
+
 # clock crossings
 foreach from [all_clocks] {
     foreach to [all_clocks] {
@@ -194,6 +276,25 @@ foreach side {max min} {
         fail "worst slack $side is [dict get $read_back $side] ps with the plain constraints, [dict get $written $side] ps with the project's"
     } else {
         puts "worst slack $side [dict get $written $side] ps with both constraints in the router's timer"
+    }
+}
+
+# The open timer reads the plain constraints, the SPEF and the netlist or
+# views, and its worst slacks must agree with those that the router's timer
+# logged with the project's constraints when it wrote them.
+set tolerance 1.0
+foreach side {max min} {
+    set own [worst_slack -$side]
+    if {![string is double -strict $own] || abs($own) > 1e20} {
+        fail "the open timer gives no worst slack $side"
+    } elseif {![dict exists $written $side]} {
+        continue
+    } elseif {abs($own - [dict get $written $side]) > $tolerance} {
+        fail [format "worst slack %s is %.3f ps in the open timer and %s ps in the writer's session, more than %.1f ps apart" \
+            $side $own [dict get $written $side] $tolerance]
+    } else {
+        puts [format "worst slack %s %.3f ps in the open timer, %s ps in the writer's session, within %.1f ps" \
+            $side $own [dict get $written $side] $tolerance]
     }
 }
 

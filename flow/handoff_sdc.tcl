@@ -1,5 +1,9 @@
 source flow/handoff_layout.tcl
 set spef $out/${level}_$corner_role.spef
+
+# The worst slacks logged here are compared with the open timer's, so gate
+# inputs that share a signal are timed as the open timer times them.
+source $::env(FLOW_HOOKS)/plain_timing.tcl
 set mode $::env(MODE)
 
 # The plain constraints are read back here too (HANDOFF_PLAIN), so that the
