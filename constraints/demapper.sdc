@@ -40,7 +40,7 @@ if {$mode eq "shift"} {
     # gates' test enables (SE) are left free. A case value on SE settles the
     # conditions of the gate's clock arcs, and the timer then passes no rising
     # edge to GCLK and leaves every register behind the gate unclocked.
-    dict for {value pins} [scan_enable_loads [get_nets scan_en] 1] {
+    dict for {value pins} [scan_enable_loads [get_nets -quiet scan_en] 1] {
         if {[llength $pins]} {
             set_case_analysis $value [get_pins $pins]
         }

@@ -8,12 +8,12 @@ FLOW_BUILD ?= build
 ENGINE_DIR := $(FLOW_BUILD)/engine
 ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
 ENGINE_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
-ENGINE_SDC := constraints/engine.sdc constraints/derates.sdc
+ENGINE_SDC := constraints/engine.sdc constraints/derates.sdc constraints/scan_enable.sdc
 LAYOUT_COMMON := flow/libraries.tcl $(ENGINE_SDC) tools/tools.mk flow/flow.mk
 
 DEMAPPER_DIR := $(FLOW_BUILD)/demapper
 DEMAPPER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demapper.json"))["files"]))' 2>/dev/null)
-DEMAPPER_SDC := constraints/demapper.sdc constraints/derates.sdc
+DEMAPPER_SDC := constraints/demapper.sdc constraints/derates.sdc constraints/scan_enable.sdc
 
 .PHONY: synth-demapper synth-engine floorplan-engine place-engine groute-engine images-engine equiv-engine content-check
 
