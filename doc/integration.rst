@@ -135,6 +135,10 @@ Each clock domain has separate chains, and no chain holds a lockup latch.
 ``scan_en`` is held at 0 in functional mode and at 1 while the chains shift, at 100 MHz on both clocks.
 The clock gates take their test enable from ``scan_en``.
 
+In the shift-mode constraints ``scan_en`` is held at 1 on every load behind its buffer tree except the clock gates' test enables, which are timed from the port with the scan ports' budget instead.
+A case value on a gate's test enable settles the conditions of the gate's clock arcs, and the open timer then passes only the falling edge of the clock through the gate and leaves every register behind it untimed.
+The shift-mode hand-off SDC therefore names the held pins one by one (4,941 in ``engine``, 8,180 in ``demapper`` with the four ``scan_en`` pins of the engines), and chip-level shift constraints must leave the test enables of the 9 clock gates in each engine and the 124 in the top free in the same way.
+
 ==================  ==============  ================  ================================================
 ``scan_in`` and     chain           flops             content
 ``scan_out`` bit
@@ -238,17 +242,40 @@ level           same in both revisions                      changed by the ECO
 
 The top's GDS and timing models differ between the revisions, because they contain the engine's.
 
-The read-back of both revisions (``make handoff-check`` at commit f6abf1d) passed in all 28 sessions (an abstract and six mode and corner sessions a level and revision).
-The router's timer gives these worst slacks with the hand-off SPEF and SDC.
+The read-back runs one session for each level, revision, mode and corner, in which the open timer reads the netlist (the top with the engine's timing models), the SPEF and the plain SDC.
+Every register clock pin must see a clock and both of its edges, and check_setup must list nothing that no path times.
+The top's two reset inputs and their synchronizer stages are listed by check_setup and timed by their ``set_max_delay``, which the read-back accepts.
+The open timer's worst setup and hold slacks must lie within 1.0 ps of those that the router's timer gives with the project's constraints in the session that writes the SDC.
+
+The read-back gives these worst slacks, from the hand-off sessions run on the layouts of commit f6abf1d with the shift-mode constraints above (run record Hand-off timing in both modes).
+The router's timer agrees with them within 0.16 ps in every session.
 
 ==============  ==========  ======  ==============  ==============  ==============  ==============
 level           revision    mode    setup, SS (ps)  hold, SS (ps)   setup, FF (ps)  hold, FF (ps)
 ==============  ==========  ======  ==============  ==============  ==============  ==============
-``engine``      base        func    120.1           16.1            267.1           8.0
-``engine``      ECO         func    120.1           16.1            268.0           7.8
-``demapper``    base, ECO   func    96.2            8.4             317.9           1.1
+``engine``      base        func    145.7           16.1            267.3           8.1
+``engine``      ECO         func    145.7           16.1            268.1           7.9
+``engine``      base        shift   8,886.3         16.1            9,058.0         8.1
+``engine``      ECO         shift   8,887.3         16.1            9,057.9         7.9
+``demapper``    base, ECO   func    96.3            8.4             318.2           1.1
+``demapper``    base, ECO   shift   1,055.6         8.4             1,081.6         1.1
 ==============  ==========  ======  ==============  ==============  ==============  ==============
 
-The whole sign-off runs of the base revision from ``make signoff`` at commit f6abf1d, which extract the same layouts themselves, give a setup slack at SS of 151.2 ps for the engine and 97.7 ps for the top, and a hold slack at FF of 7.6 ps and 6.0 ps.
-In shift mode the open timer passes no clock through a clock gate whose test enable is held at 1, so it leaves the registers behind the gates untimed and reads shift-mode slacks that differ from the router's timer and from sign-off.
+The whole sign-off runs of the base revision from ``make signoff`` at commit f6abf1d give a setup slack at SS of 151.2 ps for the engine and 97.7 ps for the top, and a hold slack at FF of 7.6 ps and 6.0 ps.
+Sign-off extracts the layouts itself, and the hand-off SPEF is the router's extraction, whose nets on the engine's worst path carry 1 to 2% more capacitance.
+With sign-off's SPEF in place of the hand-off SPEF, and the same netlist and plain SDC, the open timer reads exactly sign-off's figures for the engine at SS.
+The last two rows of the table below come from a run of sign-off's timing checks alone on the same layout.
+
+==========================================  ===================  ===============  ===============
+``engine``, base, func, SS                  parasitics           setup (ps)       hold (ps)
+==========================================  ===================  ===============  ===============
+router's timer, project's constraints       hand-off SPEF        145.6            16.1
+open timer, plain SDC (read-back)           hand-off SPEF        145.7            16.1
+open timer, plain SDC                       sign-off's SPEF      151.2            17.4
+sign-off                                    its own extraction   151.2            17.4
+==========================================  ===================  ===============  ===============
+
+The hand-off carries the router's extraction, so its figures cannot equal sign-off's.
+For the engine it reads setup at SS 5.5 ps and hold at SS 1.3 ps worse than sign-off, which is on the safe side, and hold at FF 0.4 ps better (8.1 ps against 7.6 ps).
+For the top it reads setup at SS 1.4 ps and hold at FF 4.9 ps worse than sign-off, and that difference has not been traced.
 Timing figures that involve an SRAM rest on the SRAMs' typical-only timing view and are estimates.

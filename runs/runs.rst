@@ -28,5 +28,6 @@ overflow is that of the route after the clock tree, with a quarter of every
 layer kept for detailed routing (the floorplan's own global route of the
 engine ends one track over at the lane 1 table, see engine_margin.rst).
 Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
-slack before and after the restructure), llr_tag_removal.rst and
-mutant_survivors.rst.
+slack before and after the restructure), llr_tag_removal.rst,
+mutant_survivors.rst and handoff_timing.rst (shift-mode constraints that the
+open timer times, and the hand-off's slack against sign-off's).
