@@ -5,6 +5,8 @@ Daisywheel-SDM Design Review
 The plan was reviewed against the requirements before design work, and each fault below was shown with a case that fails.
 The table keeps each case, the fix now in the Daisywheel-SDM Specification, and the bench run or run record that must show the fix.
 Cases DR14 to DR18 were found on a second reading of the plan, and DR19 in the design of the egress.
+Cases DR20 to DR23 were found on a reading, against the requirements and the plan, of the changes made after the routed freeze: the loop restructure, the removal of ``llr_tag``, the top grid, the ECO and the hand-off views.
+The same reading found these to hold: both loops equal the frozen RTL by the modular identity, with the reference taken from the RTL freeze and registers paired; the ECO's arithmetic fits its widths; the ECO's cone copy matches 119 gates added, 72 removed and none moved; the grid derivation's currents, resistances and 4.25 mV total recompute; and every README figure traces to a run record.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -104,10 +106,30 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
    * - DR18
      - The ECO's "x minus x/4, rounding half up" has two readings. Rounding the result gives 5 for ``x = 6``, while rounding ``x/4`` first gives ``6 - 2 = 4``.
      - medium
-     - One integer formula, ``floor((3x + 2) / 4)``, with worked values in the specification. Confirmation from the customer is still open.
-     - bench runs of the ECO revision (planned)
+     - One integer formula, ``floor((3x + 2) / 4)``, the specification's reading, with worked values in the specification. Halves round toward plus infinity, so the result is not odd-symmetric (``x`` = 2, 6, -2, -6 give 2, 5, -1, -4). The drive maker's qualification of scaled LLRs is pending and must confirm this reading.
+     - ``make model-check-eco`` and its fault case ``make model-check-eco-fault`` (half-down copy), in CI and in ``make signoff``; the bench runs of the ECO revision in its sign-off runs
    * - DR19
      - An egress stall raised on the occupancy of the four-beat skid does not cover codewords of one to three groups. The packer, not the output, is the bottleneck, so the skid never fills, no stall is raised, and a lane's next group overwrites a completed group in its reorder slot before the packer reads it.
      - high
      - Every lane is stalled once a completed group has waited 3 cycles unread, which freezes the lane one cycle before it could overwrite the slot. The skid covers output backpressure only.
      - ``test=malformed``, ``test=soak``, slot-overwrite assertion in the egress
+   * - DR20
+     - In shift mode ``scan_en`` is held at 1, so every clock gate's test enable is 1. The kit's gate models the rising clock edge only in its default arc, which an open timer disables once a conditional arc's condition (enable or test enable at 1) is true, so the registers behind every lane gate go unclocked with the handed-off shift constraints, while the read-back compared only two sessions of the router's timer and passed.
+     - high
+     - The shift branch of both constraint files holds at 1 every load of ``scan_en`` behind its buffer and inverter tree and leaves the clock gates' test enables free, with no false path, and ``scan_en`` gets the scan ports' driver and input budget so that the test enables are timed. The read-back fails on a register clock pin that misses a clock edge, on anything that ``check_setup`` lists as untimed, and on an open-timer worst slack more than 1.0 ps from the writer's.
+     - ``make handoff-check`` in both modes at the three corners, both levels and revisions, with the port-held and slack-apart fault cases in ``handoff-check-fault``; sign-off's shift-mode timing; run record Hand-off timing in both modes
+   * - DR21
+     - The scan flush simulated the placed netlists. Hold repair at clock tree, route and finish then buffers the shift paths, and the ECO rewires the ``llr_high`` registers' inputs, so no delivered netlist, and no netlist of the ECO revision, was ever shifted through.
+     - high
+     - Every chain of the final netlists of the engine, the top with its four engines, the ECO engine and the ECO top is flushed in ``make signoff``, and each link is traced back from its flop's scan input, through buffers, to the flop before it in the chain table. CI keeps its flush of the placed engine.
+     - ``make scan-flush`` and ``make scan-flush-fault`` (a cut link and two exchanged stages in the final ECO engine), own checks of ``make signoff``; run record Scan flush of the final netlists
+   * - DR22
+     - ``make model-check-eco``, the only check of the ECO model against the worked values, ran in neither CI nor ``make signoff``, and its fault was an inline substitution in a make file.
+     - medium
+     - The check and its fault case are CI steps and own checks of ``make signoff``, with the fault input in tests/cases. The reading is stated in the integration notes beside the pending qualification (DR18).
+     - ``make model-check-eco``, ``make model-check-eco-fault``
+   * - DR23
+     - "Top unchanged" compared the base and ECO tops' routed DEFs, which are copies of one file, and the engine abstracts by size and pin names only.
+     - low
+     - The ECO engine's and top's LEF are compared with the base ones section by section, byte for byte but for comment lines, and the pin names, directions and bus widths of their timing views at each corner. The shared top DEF is kept, but is no longer taken as the evidence.
+     - ``make handoff-check`` (the ECO comparison of both levels), with the moved-pin and turned-pin fault cases in ``handoff-check-fault``
