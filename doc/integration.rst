@@ -282,6 +282,7 @@ sign-off                                    its own extraction   151.2          
 ==========================================  ===================  ===============  ===============
 
 The hand-off carries the router's extraction, so its figures cannot equal sign-off's.
+Sign-off's own parasitics are not handed off, because the timing models are written from the router's extraction, and the top's layout and sign-off read those models, so the SPEF and the models of one hand-off come from the same extraction.
 For the engine it reads setup at SS 5.5 ps and hold at SS 1.3 ps worse than sign-off, which is on the safe side, and hold at FF 0.4 ps better (8.1 ps against 7.6 ps).
 For the top it reads setup at SS 1.4 ps and hold at FF 4.9 ps worse than sign-off, and that difference has not been traced.
 Timing figures that involve an SRAM rest on the SRAMs' typical-only timing view and are estimates.
