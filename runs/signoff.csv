@@ -17,7 +17,7 @@ demapper,period_ns,1.111
 demapper,power_mw,286.734
 demapper,setup_slack_ns,0.097713
 demapper,synth_cells,28377
-demapper,timed_endpoints,38052
+demapper,timed_endpoints,38176
 demapper,wire_length_um,630806
 demapper_eco,bench_cycles,1022
 demapper_eco,bench_lanes,12
@@ -37,7 +37,7 @@ demapper_eco,period_ns,1.111
 demapper_eco,power_mw,286.782
 demapper_eco,setup_slack_ns,0.097713
 demapper_eco,synth_cells,28377
-demapper_eco,timed_endpoints,38052
+demapper_eco,timed_endpoints,38176
 demapper_eco,wire_length_um,630806
 engine,bench_cycles,1022
 engine,bench_lanes,12
@@ -55,7 +55,7 @@ engine,period_ns,1.111
 engine,power_mw,61.3712
 engine,setup_slack_ns,0.151189
 engine,synth_cells,18814
-engine,timed_endpoints,21892
+engine,timed_endpoints,21901
 engine,wire_length_um,185717
 engine_eco,bench_cycles,1022
 engine_eco,bench_lanes,12
@@ -73,5 +73,5 @@ engine_eco,period_ns,1.111
 engine_eco,power_mw,61.3832
 engine_eco,setup_slack_ns,0.151189
 engine_eco,synth_cells,18948
-engine_eco,timed_endpoints,21892
+engine_eco,timed_endpoints,21901
 engine_eco,wire_length_um,188090
