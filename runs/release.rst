@@ -1,13 +1,78 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 3165dac. Its RTL, scripts and constraints are those
+of commit 1dd117f, from which every level of both revisions was rebuilt and
+signed off; the commit between the two adds only the recorded figures, the
+README and documents. Release 1.0.1 keeps the design and layouts of release
+1.0 and changes the checks and views of the hand-off:
+
+- shift-mode constraints that an open timer times as written, and a
+  read-back that compares the open timer's worst slacks with the writer's
+  (design review DR20, run record handoff_timing.rst),
+- the scan flush of the final netlists of both levels and revisions
+  (DR21, scan_flush.rst),
+- the ECO model check in CI and in ``make signoff`` (DR22),
+- the comparison of the ECO engine's abstract and timing-model pins with the
+  base ones (DR23), and a fault case for every read-back sub-check.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 1dd117f rebuilt
+every level of both revisions from RTL to GDS, ran the four whole sign-off
+runs with ``--record`` and then the project's own checks, in 80 minutes
+(13:28 to 14:48 UTC)::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own check passed, among them::
+
+    FLAT PASS func.slow / func.fast / shift.slow / shift.fast
+    TARGETS PASS
+    scan-flush-fault: the flush failed on the cut link and on the exchanged stages, as it must
+    ECO model check failed on the half-down rounding, as it must
+    the read-back failed on scan_en held at its port and on a writer's slack out of tolerance, as it must
+    CHECK PASS engine abstract and timing-model pins equal in both revisions
+    base: 14 read-back sessions passed
+    eco: 14 read-back sessions passed
+
+The four scan flushes of the final netlists passed (engine and ECO engine 2
+chains, 34,594 shift cycles; top and ECO top 12 chains, 37,688 cycles).
+The routed DEFs of the engine, the top and the ECO engine are byte for
+byte those of release 1.0. Against runs/signoff.csv of release 1.0 only the
+count of timed endpoints changed (engine 21,892 to 21,901, top 38,052 to
+38,176), because shift mode now times the clock gates' test enables (9 in
+an engine, 124 at the top). Every slack, area, power, drop and cell count
+is unchanged, so the figures of release 1.0 below hold for both releases.
+
+``signoff run signoff/NAME.toml --release`` then ran in the same clone,
+fast-forwarded to 3165dac, on the build of the run above, one configuration
+at a time, engine before top (15:06 to 15:55 UTC)::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+signoff/pending is empty, and the record check compared every run's figures
+with runs/signoff.csv of 3165dac. CI (``make ci``, 18 steps) passed on a
+clean clone of 3165dac in 14 minutes 21 seconds. The verdict lines of the
+release runs are in ``excerpts/release.txt``.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit a7c1b64. Its RTL, constraints and scripts are those of
 commit f6abf1d, from which every level of both revisions was rebuilt and
 signed off; the commits between the two add only the recorded figures,
 records and documents.
 
-Runs
-----
+Runs of release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of f6abf1d rebuilt
 every level of both revisions from RTL to GDS, ran the four whole sign-off
@@ -37,8 +102,8 @@ time, engine before top::
 At a release nothing may stand in signoff/pending, which is empty, and the
 record check compares every run's figures with runs/signoff.csv.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==============  ==============  ==============  ==============
 figure                          engine          demapper        engine_eco      demapper_eco
@@ -54,5 +119,5 @@ throughput (bench)                              4.504                           
 ==============================  ==============  ==============  ==============  ==============
 
 Slack and power on paths through the SRAMs rest on their typical-only views
-and the specification's power figures, so they are estimates. The runs'
-verdict lines are in ``excerpts/``.
+and the specification's power figures, so they are estimates. The verdict lines
+of these runs were kept in ``excerpts/`` until release 1.0.1 replaced them.

@@ -8,7 +8,7 @@ The routed top level, 705.13 x 140.99 um, with the four engines as placed (pictu
 
 ## Status
 
-Both levels of both revisions pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 1dd117f, and every own check of that run passed, the scan flush of the final netlists, the ECO model check and the hand-off read-back with its fault cases among them. The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The layouts are those of release 1.0 (a7c1b64): the rebuild gave the same routed DEFs byte for byte, and the figures differ only in the count of timed endpoints, which grew by the clock gates' test enables that shift mode now times. The release runs are recorded in [runs/release.rst](runs/release.rst).
+Both levels of both revisions pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 1dd117f, and every own check of that run passed, the scan flush of the final netlists, the ECO model check and the hand-off read-back with its fault cases among them. The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The layouts are those of release 1.0 (a7c1b64): the rebuild gave the same routed DEFs byte for byte, and the figures differ only in the count of timed endpoints, which grew by the clock gates' test enables that shift mode now times. Release 1.0.1 is commit 3165dac: `signoff run --release` passed on all four configurations from that build ([runs/release.rst](runs/release.rst)). Release 1.0 was commit a7c1b64.
 
 | target (requirements sheet) | base revision | ECO revision | source |
 |---|---|---|---|
