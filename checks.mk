@@ -153,7 +153,7 @@ FLUSH_MODELS = $(SCAN_MODELS) $(CHECKS_DIR)/clock_gates.v
 # The shift runs even when a link is broken, so that both show in the log.
 scan_flush = { rm -rf $(1); start=$$(date +%s); \
 	python3 scripts/scan_shift.py --trace --drop-physical --models $(FLUSH_MODELS) --out $(1) $(3) > $(2) 2>&1; traced=$$?; \
-	if test -s $(1)/files.f; then timeout $(CHECK_TIMEOUT) $(call simulate,$(1)/files.f,scan_shift_tb,1) >> $(2) 2>&1; \
+	if test -s $(1)/files.f; then timeout $(CHECK_TIMEOUT) $(call simulate_pinned,$(1)/files.f,scan_shift_tb,1) >> $(2) 2>&1; \
 		shifted=$$?; else shifted=1; fi; \
 	echo "scan flush: $$(( $$(date +%s) - start )) s, trace exit $$traced, shift exit $$shifted" >> $(2); \
 	test $$traced = 0 && test $$shifted = 0 && grep -q "SCAN PASS" $(2); }

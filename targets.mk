@@ -38,7 +38,7 @@ flat_session = MODE=$(basename $(1)) SIGNOFF_ROLE=$(subst .,,$(suffix $(1))) FLA
 $(FLAT_DIR)/timing.%.log: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) \
 		scripts/flat_timing.tcl $(DEMAPPER_SDC)
 	@mkdir -p $(@D)
-	$(call flat_session,$*,$@.new,constraints/demapper.sdc,$(FLAT_TOP_SPEF),$(FLAT_ENGINE_SPEF)) || \
+	$(call flat_session,$*,$@.new,$(DEMAPPER_CONSTRAINTS),$(FLAT_TOP_SPEF),$(FLAT_ENGINE_SPEF)) || \
 		{ grep -E "^FLAT|WNS|boundary|^  [a-z]|^Error" $@.new; exit 1; }
 	@grep -E "^FLAT|WNS|boundary|^  [a-z]" $@.new
 	@mv $@.new $@
@@ -47,13 +47,20 @@ flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/timing.%.log)
 
 # targets that sign-off does not measure
 # Port-register arrivals come from the flat sessions of the functional mode.
+# The skew across the levels is budgeted at 15% of the top's share of an
+# engine port path (the specification, Timing targets and budgets): 100 ps of
+# 667 ps at 900 MHz and 90 ps of 600 ps at 1 GHz. The IR drops come from the
+# whole sign-off runs of the grade's base configurations.
+SIGNOFF_REPORTS := build/signoff
+PORT_SKEW_MAX := $(if $(GRADE),90,100)
 TARGETS_CHECK = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
 	--engine-def $(ENGINE_DIR)/final/engine.def --engine-netlist $(1) \
-	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(or $(4),$(FLAT_DIR))
+	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(or $(4),$(FLAT_DIR)) \
+	--configurations engine$(GRADE_SUFFIX) demapper$(GRADE_SUFFIX) --skew-max $(PORT_SKEW_MAX)
 
 check-targets:
 	@mkdir -p $(FLAT_DIR)
-	$(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(FLOW_BUILD)/signoff) > $(FLAT_DIR)/targets.log 2>&1; \
+	$(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS)) > $(FLAT_DIR)/targets.log 2>&1; \
 		status=$$?; cat $(FLAT_DIR)/targets.log; exit $$status
 
 # each check must fail on its bad input in tests/cases, for the reason named
@@ -62,35 +69,35 @@ TARGET_FAULTS = $(FLAT_DIR)/faults
 own-targets-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_DEF) \
 		scripts/flat_timing.tcl scripts/check_targets.py tests/cases/target_faults.py tests/cases/flat_short_period.sed
 	@mkdir -p $(TARGET_FAULTS)/missing_spef $(TARGET_FAULTS)/unannotated $(TARGET_FAULTS)/short_period
-	! $(call flat_session,func.slow,$(TARGET_FAULTS)/missing_spef/timing.log,constraints/demapper.sdc,$(FLAT_TOP_SPEF),$(TARGET_FAULTS)/engine.spef)
+	! $(call flat_session,func.slow,$(TARGET_FAULTS)/missing_spef/timing.log,$(DEMAPPER_CONSTRAINTS),$(FLAT_TOP_SPEF),$(TARGET_FAULTS)/engine.spef)
 	grep -m1 "FLAT FAIL missing file $(TARGET_FAULTS)/engine.spef" $(TARGET_FAULTS)/missing_spef/timing.log
 	python3 tests/cases/target_faults.py unannotated $(FLAT_TOP_SPEF) $(TARGET_FAULTS)/unannotated.spef 5
-	! $(call flat_session,func.fast,$(TARGET_FAULTS)/unannotated/timing.log,constraints/demapper.sdc,$(TARGET_FAULTS)/unannotated.spef,$(FLAT_ENGINE_SPEF))
+	! $(call flat_session,func.fast,$(TARGET_FAULTS)/unannotated/timing.log,$(DEMAPPER_CONSTRAINTS),$(TARGET_FAULTS)/unannotated.spef,$(FLAT_ENGINE_SPEF))
 	grep -m1 "FLAT FAIL [1-9][0-9]* nets without full parasitics" $(TARGET_FAULTS)/unannotated/timing.log
-	sed -f tests/cases/flat_short_period.sed constraints/demapper.sdc > $(TARGET_FAULTS)/short_period.sdc
-	! cmp -s $(TARGET_FAULTS)/short_period.sdc constraints/demapper.sdc
+	sed -f tests/cases/flat_short_period.sed $(DEMAPPER_CONSTRAINTS) > $(TARGET_FAULTS)/short_period.sdc
+	! cmp -s $(TARGET_FAULTS)/short_period.sdc $(DEMAPPER_CONSTRAINTS)
 	! $(call flat_session,func.slow,$(TARGET_FAULTS)/short_period/timing.log,$(TARGET_FAULTS)/short_period.sdc,$(FLAT_TOP_SPEF),$(FLAT_ENGINE_SPEF))
 	grep -m1 "FLAT FAIL setup slack -" $(TARGET_FAULTS)/short_period/timing.log
 	python3 tests/cases/target_faults.py move $(FLAT_TOP_DEF) $(TARGET_FAULTS)/wide_channel.def u_engine_1 12 \
 		$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(ENGINE_DIR)/final/engine.def)
-	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(TARGET_FAULTS)/wide_channel.def,$(FLOW_BUILD)/signoff) > $(TARGET_FAULTS)/wide_channel.log 2>&1
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(TARGET_FAULTS)/wide_channel.def,$(SIGNOFF_REPORTS)) > $(TARGET_FAULTS)/wide_channel.log 2>&1
 	grep -m1 "^FAIL  channel u_engine_0 to u_engine_1 *12.00 um" $(TARGET_FAULTS)/wide_channel.log
 	python3 tests/cases/target_faults.py slvt $(FLAT_ENGINE_NETLIST) $(TARGET_FAULTS)/slvt_heavy.v 0.5
-	! $(call TARGETS_CHECK,$(TARGET_FAULTS)/slvt_heavy.v,$(FLAT_TOP_DEF),$(FLOW_BUILD)/signoff) > $(TARGET_FAULTS)/slvt_heavy.log 2>&1
+	! $(call TARGETS_CHECK,$(TARGET_FAULTS)/slvt_heavy.v,$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS)) > $(TARGET_FAULTS)/slvt_heavy.log 2>&1
 	grep -m1 "^FAIL  SLVT share, engine " $(TARGET_FAULTS)/slvt_heavy.log
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/no_signoff) > $(TARGET_FAULTS)/no_report.log 2>&1
-	grep -m1 "no sign-off report $(TARGET_FAULTS)/no_signoff/engine/report.json" $(TARGET_FAULTS)/no_report.log
-	python3 tests/cases/target_faults.py drop $(FLOW_BUILD)/signoff $(TARGET_FAULTS)/high_drop demapper VSS 3.2
+	grep -m1 "no sign-off report $(TARGET_FAULTS)/no_signoff/engine$(GRADE_SUFFIX)/report.json" $(TARGET_FAULTS)/no_report.log
+	python3 tests/cases/target_faults.py drop $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/high_drop demapper VSS 3.2 $(GRADE_SUFFIX)
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/high_drop) > $(TARGET_FAULTS)/high_drop.log 2>&1
 	grep -m1 "^FAIL  IR drop, VSS, engine and top .* = 3.20%" $(TARGET_FAULTS)/high_drop.log
 	python3 tests/cases/target_faults.py late $(FLAT_DIR) $(TARGET_FAULTS)/late_engine u_engine_2 120
-	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(FLOW_BUILD)/signoff,$(TARGET_FAULTS)/late_engine) > $(TARGET_FAULTS)/late_engine.log 2>&1
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),$(TARGET_FAULTS)/late_engine) > $(TARGET_FAULTS)/late_engine.log 2>&1
 	grep -m1 "^FAIL  clock arrival at port registers, func.slow" $(TARGET_FAULTS)/late_engine.log
 	@echo "own-targets-faults: each check failed on its bad input"
 
 # worst setup paths into the recursion loops at SS, base and ECO revisions
 LOOP_PATHS_DIR ?= $(FLOW_BUILD)/loop
-loop_paths = LOOP_LAYOUT=$(1) LOOP_REPORT=$(2).new openroad -exit -no_splash scripts/loop_paths.tcl > $(2).log 2>&1 && \
+loop_paths = LOOP_LAYOUT=$(1) LOOP_SDC=$(ENGINE_CONSTRAINTS) LOOP_REPORT=$(2).new openroad -exit -no_splash scripts/loop_paths.tcl > $(2).log 2>&1 && \
 	mv $(2).new $(2) && grep "^loop" $(2).log
 
 $(LOOP_PATHS_DIR)/base.txt: $(ENGINE_DIR)/final/engine.odb scripts/loop_paths.tcl

@@ -4,7 +4,7 @@
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_ENGINE_DIR := $(ECO_DIR)/engine
 ECO_DEMAPPER_DIR := $(ECO_DIR)/demapper
-ECO_ENGINE_DESIGN ?= designs/engine_eco.json
+ECO_ENGINE_DESIGN ?= designs/engine$(GRADE_SUFFIX)_eco.json
 ECO_ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_ENGINE_DESIGN)"))["files"]))' 2>/dev/null)
 
 .PHONY: synth-eco-engine eco-engine eco-demapper eco-targets eco-targets-fault
@@ -15,18 +15,18 @@ $(ECO_ENGINE_DIR)/synth.inputs: eco-sources content-check
 	$(call hashes,$(ECO_ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) tools/tools.mk)
 
 $(ECO_ENGINE_DIR)/synth/engine.v: $(ECO_ENGINE_DIR)/synth.inputs
-	$(call synthesize,engine,$(ECO_ENGINE_DIR)/synth,$(ECO_ENGINE_RTL),constraints/engine.sdc,$(ENGINE_MACROS),rst)
+	$(call synthesize,engine,$(ECO_ENGINE_DIR)/synth,$(ECO_ENGINE_RTL),$(ENGINE_CONSTRAINTS),$(ENGINE_MACROS),rst)
 
 synth-eco-engine: $(ECO_ENGINE_DIR)/synth/engine.v
 
 # the change on the routed base database
 $(ECO_ENGINE_DIR)/eco.inputs: $(ENGINE_DIR)/final/engine.odb $(ECO_ENGINE_DIR)/synth/engine.v content-check
-	$(call hashes,$(ENGINE_DIR)/final/engine.def $(ECO_ENGINE_DIR)/synth/engine.v flow/engine_eco.tcl \
+	$(call hashes,$(ENGINE_DIR)/final/engine.def $(ECO_ENGINE_DIR)/synth/engine.v $(STAGES)/engine_eco.tcl \
 		tools/hooks/routed_repair.tcl tools/hooks/route_check.tcl flow/eco.mk $(LAYOUT_COMMON))
 
 $(ECO_ENGINE_DIR)/final/engine.odb: export FLOW_CORNERS = slow fast
 $(ECO_ENGINE_DIR)/final/engine.odb: $(ECO_ENGINE_DIR)/eco.inputs
-	ECO_BASE=$(ENGINE_DIR) $(call lay_out,flow/engine_eco.tcl,$(ECO_ENGINE_DIR),$(ECO_ENGINE_DIR)/synth/engine.v,$(ECO_ENGINE_DIR)/eco.log)
+	ECO_BASE=$(ENGINE_DIR) $(call lay_out,$(STAGES)/engine_eco.tcl,$(ECO_ENGINE_DIR),$(ECO_ENGINE_DIR)/synth/engine.v,$(ECO_ENGINE_DIR)/eco.log)
 	@grep "^eco: cells" $(ECO_ENGINE_DIR)/eco.log
 
 # GDS and views, as for the base
@@ -39,11 +39,11 @@ $(ECO_ENGINE_DIR)/final/engine.gds: $(ECO_ENGINE_DIR)/gds.inputs
 		-rd empty="fake.*" > $@.log 2>&1
 
 $(ECO_ENGINE_DIR)/views.inputs: $(ECO_ENGINE_DIR)/final/engine.odb content-check
-	$(call hashes,$(ECO_ENGINE_DIR)/final/engine.def flow/engine_views.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ECO_ENGINE_DIR)/final/engine.def $(STAGES)/engine_views.tcl $(LAYOUT_COMMON))
 
 $(ECO_ENGINE_DIR)/views/engine_%.lib: $(ECO_ENGINE_DIR)/views.inputs
 	NO_DRIVING_CELL=1 SIGNOFF_ROLE=$* \
-		$(call lay_out,flow/engine_views.tcl,$(ECO_ENGINE_DIR),$(ECO_ENGINE_DIR)/synth/engine.v,$(ECO_ENGINE_DIR)/9_views_$*.log)
+		$(call lay_out,$(STAGES)/engine_views.tcl,$(ECO_ENGINE_DIR),$(ECO_ENGINE_DIR)/synth/engine.v,$(ECO_ENGINE_DIR)/9_views_$*.log)
 
 $(ECO_ENGINE_DIR)/views/engine.lef: $(ECO_ENGINE_DIR)/views/engine_slow.lib
 

@@ -4,16 +4,27 @@
 
 include tools/tools.mk
 
-FLOW_BUILD ?= build
+# speed grade
+# The 900 MHz grade builds in build/ with the stage scripts of flow/. The
+# 1 GHz grade (GRADE=1g) has its own design descriptions, constraints and
+# stage scripts, named or filed under 1g, and builds in build/1g.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+STAGES := flow$(if $(GRADE),/$(GRADE))
+
+FLOW_BUILD ?= build$(if $(GRADE),/$(GRADE))
 ENGINE_DIR := $(FLOW_BUILD)/engine
-ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine.json"))["files"]))')
+ENGINE_CONSTRAINTS := constraints/engine$(GRADE_SUFFIX).sdc
+ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/engine$(GRADE_SUFFIX).json"))["files"]))')
 ENGINE_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
-ENGINE_SDC := constraints/engine.sdc constraints/derates.sdc constraints/scan_enable.sdc
+ENGINE_SDC := $(ENGINE_CONSTRAINTS) constraints/derates.sdc constraints/scan_enable.sdc
 LAYOUT_COMMON := flow/libraries.tcl $(ENGINE_SDC) tools/tools.mk flow/flow.mk
 
 DEMAPPER_DIR := $(FLOW_BUILD)/demapper
-DEMAPPER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/demapper.json"))["files"]))' 2>/dev/null)
-DEMAPPER_SDC := constraints/demapper.sdc constraints/derates.sdc constraints/scan_enable.sdc
+DEMAPPER_CONSTRAINTS := constraints/demapper$(GRADE_SUFFIX).sdc
+DEMAPPER_DESIGN := designs/demapper$(GRADE_SUFFIX).json
+DEMAPPER_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DEMAPPER_DESIGN)"))["files"]))' 2>/dev/null)
+DEMAPPER_SDC := $(DEMAPPER_CONSTRAINTS) constraints/derates.sdc constraints/scan_enable.sdc
 
 .PHONY: synth-demapper synth-engine floorplan-engine place-engine groute-engine images-engine equiv-engine content-check
 
@@ -31,44 +42,44 @@ $(ENGINE_DIR)/synth.inputs: content-check
 	$(call hashes,$(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) tools/tools.mk)
 
 $(ENGINE_DIR)/synth/engine.v: $(ENGINE_DIR)/synth.inputs
-	$(call synthesize,engine,$(ENGINE_DIR)/synth,$(ENGINE_RTL),constraints/engine.sdc,$(ENGINE_MACROS),rst)
+	$(call synthesize,engine,$(ENGINE_DIR)/synth,$(ENGINE_RTL),$(ENGINE_CONSTRAINTS),$(ENGINE_MACROS),rst)
 
 synth-engine: $(ENGINE_DIR)/synth/engine.v
 
 # the top, with the engine as a hardened partition
 $(DEMAPPER_DIR)/synth.inputs: content-check
-	$(call hashes,designs/demapper.json $(DEMAPPER_RTL) tools/synth.tcl $(DEMAPPER_SDC) tools/tools.mk)
+	$(call hashes,$(DEMAPPER_DESIGN) $(DEMAPPER_RTL) tools/synth.tcl $(DEMAPPER_SDC) tools/tools.mk)
 
 $(DEMAPPER_DIR)/synth/demapper.v: $(DEMAPPER_DIR)/synth.inputs
-	$(call synthesize,demapper,$(DEMAPPER_DIR)/synth,$(DEMAPPER_RTL),constraints/demapper.sdc,fakeram_256x128,rst_n ctrl_rst_n,engine)
+	$(call synthesize,demapper,$(DEMAPPER_DIR)/synth,$(DEMAPPER_RTL),$(DEMAPPER_CONSTRAINTS),fakeram_256x128,rst_n ctrl_rst_n,engine)
 
 synth-demapper: $(DEMAPPER_DIR)/synth/demapper.v
 
 # floorplan, power grid, taps and scan flops
 $(ENGINE_DIR)/floorplan.inputs: $(ENGINE_DIR)/synth/engine.v content-check
-	$(call hashes,$(ENGINE_DIR)/synth/engine.v flow/engine_floorplan.tcl flow/engine_grid.tcl flow/scan_swap.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/synth/engine.v $(STAGES)/engine_floorplan.tcl flow/engine_grid.tcl flow/scan_swap.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/3_scan.odb: $(ENGINE_DIR)/floorplan.inputs
-	$(call lay_out,flow/engine_floorplan.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/2_floorplan.log)
+	$(call lay_out,$(STAGES)/engine_floorplan.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/2_floorplan.log)
 	$(call lay_out,flow/scan_swap.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/3_scan.log)
 
 floorplan-engine: $(ENGINE_DIR)/3_scan.odb
 
 # placement and scan chains
 $(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/3_scan.odb content-check
-	$(call hashes,$(ENGINE_DIR)/3_scan.def flow/engine_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/3_scan.def $(STAGES)/engine_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/4_place.odb: $(ENGINE_DIR)/place.inputs
-	$(call lay_out,flow/engine_place.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/4_place.log)
+	$(call lay_out,$(STAGES)/engine_place.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/4_place.log)
 
 place-engine: $(ENGINE_DIR)/4_place.odb
 
 # global route
 $(ENGINE_DIR)/groute.inputs: $(ENGINE_DIR)/4_place.odb content-check
-	$(call hashes,$(ENGINE_DIR)/4_place.def flow/engine_groute.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/4_place.def $(STAGES)/engine_groute.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/5_groute.odb: $(ENGINE_DIR)/groute.inputs
-	$(call lay_out,flow/engine_groute.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/5_groute.log)
+	$(call lay_out,$(STAGES)/engine_groute.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/5_groute.log)
 
 groute-engine: $(ENGINE_DIR)/5_groute.odb
 
@@ -100,31 +111,31 @@ images-engine: $(ENGINE_DIR)/floorplan.png $(ENGINE_DIR)/placement.png $(ENGINE_
 # The two corners are private to the stages that repair at both, so that a
 # stage before them runs with one corner whichever target make was given.
 $(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/4_place.odb content-check
-	$(call hashes,$(ENGINE_DIR)/4_place.def flow/engine_cts.tcl tools/hooks/clock_tree.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/4_place.def $(STAGES)/engine_cts.tcl tools/hooks/clock_tree.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/6_cts.odb: private export FLOW_CORNERS = slow fast
 $(ENGINE_DIR)/6_cts.odb: $(ENGINE_DIR)/cts.inputs
-	$(call lay_out,flow/engine_cts.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/6_cts.log)
+	$(call lay_out,$(STAGES)/engine_cts.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/6_cts.log)
 
 cts-engine: $(ENGINE_DIR)/6_cts.odb
 
 # global and detailed route
 $(ENGINE_DIR)/route.inputs: $(ENGINE_DIR)/6_cts.odb content-check
-	$(call hashes,$(ENGINE_DIR)/6_cts.def flow/engine_route.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/6_cts.def $(STAGES)/engine_route.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/7_route.odb: private export FLOW_CORNERS = slow fast
 $(ENGINE_DIR)/7_route.odb: $(ENGINE_DIR)/route.inputs
-	$(call lay_out,flow/engine_route.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/7_route.log)
+	$(call lay_out,$(STAGES)/engine_route.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/7_route.log)
 
 route-engine: $(ENGINE_DIR)/7_route.odb
 
 # repair on the routed design, fill and the final database
 $(ENGINE_DIR)/finish.inputs: $(ENGINE_DIR)/7_route.odb content-check
-	$(call hashes,$(ENGINE_DIR)/7_route.def flow/engine_finish.tcl tools/hooks/routed_repair.tcl tools/hooks/route_check.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/7_route.def $(STAGES)/engine_finish.tcl tools/hooks/routed_repair.tcl tools/hooks/route_check.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/final/engine.odb: private export FLOW_CORNERS = slow fast
 $(ENGINE_DIR)/final/engine.odb: $(ENGINE_DIR)/finish.inputs
-	$(call lay_out,flow/engine_finish.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/8_finish.log)
+	$(call lay_out,$(STAGES)/engine_finish.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/8_finish.log)
 
 finish-engine: $(ENGINE_DIR)/final/engine.odb
 
@@ -145,11 +156,11 @@ gds-engine: $(ENGINE_DIR)/final/engine.gds
 
 # abstract and timing views for the top, each corner in a session of its own
 $(ENGINE_DIR)/views.inputs: $(ENGINE_DIR)/final/engine.odb content-check
-	$(call hashes,$(ENGINE_DIR)/final/engine.def flow/engine_views.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/final/engine.def $(STAGES)/engine_views.tcl $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/views/engine_%.lib: $(ENGINE_DIR)/views.inputs
 	NO_DRIVING_CELL=1 SIGNOFF_ROLE=$* \
-		$(call lay_out,flow/engine_views.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/9_views_$*.log)
+		$(call lay_out,$(STAGES)/engine_views.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/9_views_$*.log)
 
 $(ENGINE_DIR)/views/engine.lef: $(ENGINE_DIR)/views/engine_slow.lib
 
@@ -171,45 +182,45 @@ demapper_lay_out = ENGINE_VIEWS=$(ENGINE_VIEWS) $(call lay_out,$(1),$(DEMAPPER_D
 .PHONY: floorplan-demapper place-demapper groute-demapper cts-demapper route-demapper gds-demapper images-demapper
 
 $(DEMAPPER_DIR)/floorplan.inputs: $(DEMAPPER_DIR)/synth/demapper.v content-check
-	$(call hashes,$(DEMAPPER_DIR)/synth/demapper.v $(DEMAPPER_VIEWS) flow/demapper_floorplan.tcl flow/demapper_grid.tcl flow/scan_swap.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/synth/demapper.v $(DEMAPPER_VIEWS) $(STAGES)/demapper_floorplan.tcl flow/demapper_grid.tcl flow/scan_swap.tcl $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/3_scan.odb: $(DEMAPPER_DIR)/floorplan.inputs
-	$(call demapper_lay_out,flow/demapper_floorplan.tcl,$(DEMAPPER_DIR)/2_floorplan.log)
+	$(call demapper_lay_out,$(STAGES)/demapper_floorplan.tcl,$(DEMAPPER_DIR)/2_floorplan.log)
 	$(call demapper_lay_out,flow/scan_swap.tcl,$(DEMAPPER_DIR)/3_scan.log)
 
 floorplan-demapper: $(DEMAPPER_DIR)/3_scan.odb
 
 $(DEMAPPER_DIR)/place.inputs: $(DEMAPPER_DIR)/3_scan.odb content-check
-	$(call hashes,$(DEMAPPER_DIR)/3_scan.def $(DEMAPPER_VIEWS) flow/demapper_place.tcl flow/scan_stitch.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/3_scan.def $(DEMAPPER_VIEWS) $(STAGES)/demapper_place.tcl flow/scan_stitch.tcl $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/4_place.odb: $(DEMAPPER_DIR)/place.inputs
-	$(call demapper_lay_out,flow/demapper_place.tcl,$(DEMAPPER_DIR)/4_place.log)
+	$(call demapper_lay_out,$(STAGES)/demapper_place.tcl,$(DEMAPPER_DIR)/4_place.log)
 
 place-demapper: $(DEMAPPER_DIR)/4_place.odb
 
 $(DEMAPPER_DIR)/groute.inputs: $(DEMAPPER_DIR)/4_place.odb content-check
-	$(call hashes,$(DEMAPPER_DIR)/4_place.def flow/demapper_groute.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/4_place.def $(STAGES)/demapper_groute.tcl $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/5_groute.odb: $(DEMAPPER_DIR)/groute.inputs
-	$(call demapper_lay_out,flow/demapper_groute.tcl,$(DEMAPPER_DIR)/5_groute.log)
+	$(call demapper_lay_out,$(STAGES)/demapper_groute.tcl,$(DEMAPPER_DIR)/5_groute.log)
 
 groute-demapper: $(DEMAPPER_DIR)/5_groute.odb
 
 $(DEMAPPER_DIR)/cts.inputs: $(DEMAPPER_DIR)/4_place.odb content-check
-	$(call hashes,$(DEMAPPER_DIR)/4_place.def flow/demapper_cts.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/4_place.def $(STAGES)/demapper_cts.tcl $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/6_cts.odb: private export FLOW_CORNERS = slow fast
 $(DEMAPPER_DIR)/6_cts.odb: $(DEMAPPER_DIR)/cts.inputs
-	$(call demapper_lay_out,flow/demapper_cts.tcl,$(DEMAPPER_DIR)/6_cts.log)
+	$(call demapper_lay_out,$(STAGES)/demapper_cts.tcl,$(DEMAPPER_DIR)/6_cts.log)
 
 cts-demapper: $(DEMAPPER_DIR)/6_cts.odb
 
 $(DEMAPPER_DIR)/route.inputs: $(DEMAPPER_DIR)/6_cts.odb content-check
-	$(call hashes,$(DEMAPPER_DIR)/6_cts.def flow/demapper_route.tcl flow/demapper_port_clocks.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/6_cts.def $(STAGES)/demapper_route.tcl $(STAGES)/demapper_port_clocks.tcl $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/7_route.odb: private export FLOW_CORNERS = slow fast
 $(DEMAPPER_DIR)/7_route.odb: $(DEMAPPER_DIR)/route.inputs
-	$(call demapper_lay_out,flow/demapper_route.tcl,$(DEMAPPER_DIR)/7_route.log)
+	$(call demapper_lay_out,$(STAGES)/demapper_route.tcl,$(DEMAPPER_DIR)/7_route.log)
 
 route-demapper: $(DEMAPPER_DIR)/7_route.odb
 

@@ -2,7 +2,8 @@ ifndef ENGINE_DIR
 $(error flow/handoff.mk must be included after flow/flow.mk)
 endif
 
-HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+# The hand-off folder of a grade other than the 900 MHz release names it.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff$(GRADE_SUFFIX)
 ECO_BUILD ?= $(FLOW_BUILD)/eco
 
 # make handoff HANDOFF_REVISIONS=base while the ECO layouts have no rules yet
@@ -37,9 +38,9 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(4)
 # timing models and SPEF, each corner in a session of its own
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef: $(4) \
 		$(if $(filter demapper,$(2)),$(call handoff_engine,$(1),%)) \
-		flow/handoff_layout.tcl flow/handoff_views.tcl constraints/$(2).sdc $$(LAYOUT_COMMON)
+		flow/handoff_layout.tcl flow/handoff_views.tcl constraints/$(2)$(GRADE_SUFFIX).sdc $$(LAYOUT_COMMON)
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/work
-	NO_DRIVING_CELL=1 MODE=func SIGNOFF_ROLE=$$* HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) \
+	NO_DRIVING_CELL=1 MODE=func SIGNOFF_ROLE=$$* HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) HANDOFF_GRADE=$(GRADE) \
 		ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_views.tcl,$$(@D),$(3),$(HANDOFF_DIR)/$(1)/work/$(2)_views_$$*.log)
 
@@ -49,14 +50,14 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_DIR
 # constraints of each mode and corner, written as plain SDC
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef) \
 		$(if $(filter demapper,$(2)),$(call handoff_engine,$(1),$(HANDOFF_CORNERS))) \
-		flow/handoff_layout.tcl flow/handoff_sdc.tcl constraints/$(2).sdc $$(LAYOUT_COMMON)
-	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) \
+		flow/handoff_layout.tcl flow/handoff_sdc.tcl constraints/$(2)$(GRADE_SUFFIX).sdc $$(LAYOUT_COMMON)
+	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(GRADE) \
 		HANDOFF_LAYOUT=$(3) HANDOFF_WORK=$(HANDOFF_DIR)/$(1)/work ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_sdc.tcl,$$(@D),$(3),$(HANDOFF_DIR)/$(1)/work/$(2)_sdc_$$*.log)
 
 # read-back
 $(HANDOFF_DIR)/$(1)/work/$(2)_plain_%.log: $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc
-	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) \
+	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(GRADE) \
 		HANDOFF_LAYOUT=$(3) HANDOFF_PLAIN=$$< ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/$(2),$(3),$$@.new)
 	@mv $$@.new $$@

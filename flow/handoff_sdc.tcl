@@ -8,7 +8,6 @@ set mode $::env(MODE)
 
 # The plain constraints are read back here too (HANDOFF_PLAIN), so that the
 # worst slacks of both are compared in one timer.
-set constraints constraints/$level.sdc
 if {[info exists ::env(HANDOFF_PLAIN)]} {
     set constraints $::env(HANDOFF_PLAIN)
 }
@@ -31,6 +30,9 @@ set source [open $written]
 set text [read $source]
 close $source
 set sdc [open $out/${level}_${mode}_$corner_role.sdc w]
+if {$grade_line ne ""} {
+    puts $sdc "# $level, $grade_line, $mode mode, $corner_role corner"
+}
 puts $sdc "set_units -time ps -capacitance fF"
 puts -nonewline $sdc $text
 close $sdc

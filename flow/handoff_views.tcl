@@ -12,19 +12,20 @@ write_spef $spef
 # read again after the constraints, because a load set after the first read
 # does not reach the nets' reduced models.
 read_spef $spef
-read_sdc constraints/$level.sdc
+read_sdc $constraints
 read_spef $spef
 
 # timing model
 # The constraints come without driving cells (NO_DRIVING_CELL), which the
 # model would otherwise count into every arc from the clock port.
-write_timing_model -library_name ${level}_$corner_role $out/${level}_$corner_role.lib
+write_timing_model -library_name ${library}_$corner_role $out/${level}_$corner_role.lib
 
 # abstract and netlist
 # The netlist leaves out fill, decap and tap cells, which have no logic and
 # no timing view, so that a timer reads it without black boxes.
 if {$corner_role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
+    name_grade $out/$level.lef #
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -34,4 +35,5 @@ if {$corner_role eq "slow"} {
         }
     }
     write_verilog -remove_cells $physical $out/$level.v
+    name_grade $out/$level.v //
 }

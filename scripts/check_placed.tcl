@@ -30,6 +30,9 @@ set block [ord::get_db_block]
 set log [file join [file dirname $::env(CHECK_DEF)] check_placed_sdc.log]
 sta::redirect_file_begin $log
 set sdc constraints/$level.sdc
+if {[info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne ""} {
+    set sdc constraints/${level}_$::env(CHECK_GRADE).sdc
+}
 if {[info exists ::env(CHECK_SDC)]} {
     set sdc $::env(CHECK_SDC)
 }

@@ -13,8 +13,11 @@ SLVT_MAX = 35.0
 CHANNEL_MAX_UM = 10.0
 IR_DROP_SHARE = 1.5
 IR_DROP_MAX = 3.0
-# port-register skew across the levels (the specification, Timing targets and budgets)
+# port-register skew across the levels at 900 MHz (the specification, Timing
+# targets and budgets); --skew-max gives another grade's
 SKEW_MAX_PS = 100.0
+# sign-off configurations of the levels, by --configurations
+CONFIGURATIONS = {"engine": "engine", "demapper": "demapper"}
 RAILS = ("VDD", "VSS")
 TOP_LAYERS = {"engine": 5, "demapper": 7}
 PAIRS = [("u_engine_0", "u_engine_1"), ("u_engine_2", "u_engine_3")]
@@ -262,7 +265,7 @@ def layers(level, layout):
 
 def rail_drops(signoff_dir, level):
     """Each rail's static drop in percent, from the items of the level's last whole sign-off run."""
-    path = Path(signoff_dir) / level / "report.json"
+    path = Path(signoff_dir) / CONFIGURATIONS[level] / "report.json"
     if not path.is_file():
         return None, f"no sign-off report {path}"
     report = json.loads(path.read_text())
@@ -335,7 +338,13 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--sessions", default="func.slow func.fast")
+    parser.add_argument("--configurations", nargs=2, default=["engine", "demapper"],
+                        help="sign-off configurations of the engine and the top, whose reports give the drops")
+    parser.add_argument("--skew-max", type=float, default=SKEW_MAX_PS)
     args = parser.parse_args()
+    global SKEW_MAX_PS
+    SKEW_MAX_PS = args.skew_max
+    CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
     lefs = [f"{args.platform}/lef/{name}.lef" for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
             "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_32x46", "fakeram_256x128")]

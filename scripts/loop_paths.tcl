@@ -3,7 +3,11 @@ set layout $::env(LOOP_LAYOUT)
 set report $::env(LOOP_REPORT)
 
 read_def $layout/final/engine.def
-read_sdc constraints/engine.sdc
+set sdc constraints/engine.sdc
+if {[info exists ::env(LOOP_SDC)]} {
+    set sdc $::env(LOOP_SDC)
+}
+read_sdc $sdc
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set macro_cells {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46}

@@ -1,2 +1,2 @@
 # a clock period that no layout of this design meets
-s/^set period 1111$/set period 600/
+s/^set period [0-9]*$/set period 600/

@@ -57,9 +57,10 @@ def drop_nets(source, target, count):
                 skipping = False
 
 
-def raise_drop(source, target, level, rail, total):
-    """Copy both levels' sign-off reports, with one level's drop on one rail raised until the rail's total is total percent."""
-    reports = {name: json.loads((Path(source) / name / "report.json").read_text()) for name in ("engine", "demapper")}
+def raise_drop(source, target, level, rail, total, suffix=""):
+    """Copy both levels' sign-off reports, with one level's drop on one rail raised until the rail's total is total percent.
+    The reports are those of the configurations named by the level and the grade's suffix."""
+    reports = {name: json.loads((Path(source) / (name + suffix) / "report.json").read_text()) for name in ("engine", "demapper")}
     drop = re.compile(r"^\s*(\d+(?:\.\d*)?) %")
 
     def items(name):
@@ -69,7 +70,7 @@ def raise_drop(source, target, level, rail, total):
     for item in items(level):
         item["text"] = drop.sub(f"{total - others:.4f} %", item["text"])
     for name, report in reports.items():
-        out = Path(target) / name
+        out = Path(target) / (name + suffix)
         out.mkdir(parents=True, exist_ok=True)
         (out / "report.json").write_text(json.dumps(report, indent=1))
 
@@ -98,7 +99,7 @@ if __name__ == "__main__":
     elif kind == "slvt":
         slvt_swap(sys.argv[2], sys.argv[3], float(sys.argv[4]))
     elif kind == "drop":
-        raise_drop(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]))
+        raise_drop(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), *sys.argv[7:8])
     elif kind == "late":
         late_engine(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     elif kind == "unannotated":

@@ -1,0 +1,28 @@
+{
+  "top": "demapper",
+  "files": ["rtl/demapper_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv",
+            "rtl/sram_64x256.sv", "rtl/regfile_64x64.sv", "rtl/regfile_32x46.sv", "rtl/sram_256x128.sv",
+            "rtl/level_lookup.sv", "rtl/branch_metric.sv", "rtl/forward_recursion.sv", "rtl/backward_recursion.sv",
+            "rtl/llr_combiner.sv", "rtl/engine_lane.sv", "rtl/engine.sv",
+            "rtl/control_registers.sv", "rtl/ingress.sv", "rtl/dispatch.sv", "rtl/table_store.sv",
+            "rtl/egress_group_last.sv", "rtl/egress_slot.sv", "rtl/egress_packer.sv", "rtl/egress_output.sv", "rtl/egress.sv",
+            "rtl/demapper.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+             {"port": "ctrl_clk", "period_ns": 2.0, "target_ns": 2.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "bench": {"top": "demapper_tb",
+            "files": ["model/demapper_model_pkg.sv", "tb/demapper_tb.sv"],
+            "seconds": 40,
+            "plusargs": ["+test=workload", "+test=mode35", "+test=malformed", "+test=backpressure",
+                         "+test=tables", "+test=table_race", "+test=axil", "+test=core_reset",
+                         "+test=ctrl_reset", "+test=reset_min", "+test=stall_reset", "+test=soak +seed=7"]},
+  "spec": "doc/plan.rst",
+  "model": "model/demapper_model_pkg.sv",
+  "macros": ["fakeram_256x128", "engine", "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/demapper_1g.sdc"]},
+  "goal": {"figure": "llrs_per_lane_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

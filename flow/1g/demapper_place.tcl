@@ -1,0 +1,104 @@
+source flow/libraries.tcl
+set out $::env(FLOW_OUT)
+
+source flow/demapper_views.tcl
+read_db $out/3_scan.odb
+read_sdc constraints/demapper_1g.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $::env(FLOW_THREADS)
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx*DC_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# first placement
+# The top's cells fill about a third of the rows left beside the memories.
+# A density of 0.5 keeps each unit near its pins and memories while leaving
+# tracks free at the mouths of the memory channels.
+global_placement -density 0.5
+global_placement -timing_driven -density 0.5
+write_db $out/4_1_global.odb
+write_def $out/4_1_global.def
+
+# scan chains
+# Chains 8 to 10 take the clk flops and chain 11 the ctrl_clk flops. The scan
+# ports are on the west edge.
+set scan_domains {{clk {8 9 10}} {ctrl_clk {11}}}
+set scan_pin_edge west
+set scan_band 10
+source flow/scan_stitch.tcl
+
+# scan enable
+# Repairs work on scan_en as a plain input, so that it gets a buffer tree and
+# the shift paths are repaired too. Global placement still sees it held at 0,
+# because its one unbuffered net of some 8,600 pins would make every register
+# look late and steer the timing-driven placement. It settles long before a
+# shift starts, so it is given the whole cycle here. Sign-off holds it in
+# each mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_max_fanout 24 [get_ports scan_en]
+
+# channel mouths
+# u_engine_0 and u_engine_3 have their pins on an engine channel, a whole
+# engine away from the centre. Each of their outputs gets a buffer in the
+# channel rows beside its pin, so that the engine drives only the stub to it.
+# The buffers are kept out of repair, which would otherwise take them away
+# again as buffers on a net that a single driver could serve.
+set block [ord::get_db_block]
+set mouth_buffers {}
+foreach index {0 3} {
+    set engine [$block findInst u_engine_$index]
+    set box [$engine getBBox]
+    if {$index == 0} {
+        set mouth_x [expr {[ord::dbu_to_microns [$box xMax]] + 1.3}]
+    } else {
+        set mouth_x [expr {[ord::dbu_to_microns [$box xMin]] - 1.8}]
+    }
+    foreach iterm [$engine getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set net_name [[$iterm getNet] getName]
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] \
+            -location [list $mouth_x [ord::dbu_to_microns $pin_y]] \
+            -buffer_name mouth_$index -net_name mouth_$index]
+        lappend mouth_buffers $buffer
+    }
+}
+set_dont_touch $mouth_buffers
+puts "channel mouth buffers: [llength $mouth_buffers]"
+
+# port buffers
+# Every switching port meets a buffer of its own before any logic, as the
+# budgets assume; clocks keep their trunk.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# repair and legalize
+# Setup is repaired here already, because the engines are fixed and the top's
+# own logic is small. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db $out/4_place.odb
+write_def $out/4_place.def
+write_verilog $out/4_place.v
+
+# timing at placement
+# Reports are read under the sign-off modes, so scan_en is held again.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/4_place_hold.rpt
+set engines [get_cells u_engine_*]
+report_checks -path_delay max -from $engines -group_path_count 5 -digits 1 > $out/4_place_engine_out.rpt
+report_checks -path_delay max -to $engines -group_path_count 5 -digits 1 > $out/4_place_engine_in.rpt
+set memories [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+report_checks -path_delay max -from $memories -group_path_count 5 -digits 1 > $out/4_place_memory_out.rpt
+report_checks -path_delay max -to $memories -group_path_count 5 -digits 1 > $out/4_place_memory_in.rpt

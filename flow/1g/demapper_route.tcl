@@ -1,0 +1,56 @@
+source flow/libraries.tcl
+set out $::env(FLOW_OUT)
+
+source flow/demapper_views.tcl
+read_db $out/6_cts.odb
+set clock_tree_built 1
+read_sdc constraints/demapper_1g.sdc
+source $platform/setRC.tcl
+set_thread_count $::env(FLOW_THREADS)
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx*DC_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+# scan_en is held in every sign-off mode, so no hold check starts at it. Left
+# free here, it asked for some 8,000 hold buffers on the scan enable pins.
+set_false_path -hold -from [get_ports scan_en]
+
+# global route
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -congestion_report_file $out/7_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+source flow/1g/demapper_port_clocks.tcl
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/7_groute_congestion.rpt
+write_db $out/7_1_groute.odb
+write_def $out/7_1_groute.def
+
+# detailed route
+detailed_route -output_drc $out/7_route_drc.rpt -droute_time_limit 2700
+
+# fill
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+check_placement
+write_db $out/7_route.odb
+write_def $out/7_route.def
+write_verilog $out/7_route.v
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $out/7_route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out/7_route_hold.rpt
