@@ -10,6 +10,7 @@ include eco.mk
 include flow/eco.mk
 include targets.mk
 include flow/handoff.mk
+include tools/simulation.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 
@@ -27,8 +28,8 @@ model-check:
 # own checks of the placed engine
 own_check = openroad -exit -no_splash $(1) > $(2) 2>&1 || { grep -E "^FAIL" $(2); exit 1; }; grep -E "CHECK PASS" $(2)
 
-$(ENGINE_DIR)/check_placed.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.tcl constraints/engine.sdc
-	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_DIR)/4_place.def $(call own_check,scripts/check_placed.tcl,$@.new)
+$(ENGINE_DIR)/check_placed.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.tcl $(ENGINE_CONSTRAINTS)
+	CHECK_LEVEL=engine CHECK_GRADE=$(GRADE) CHECK_DEF=$(ENGINE_DIR)/4_place.def $(call own_check,scripts/check_placed.tcl,$@.new)
 	mv $@.new $@
 
 $(ENGINE_DIR)/check_floorplan.log: $(ENGINE_DIR)/5_groute.odb scripts/check_floorplan.tcl
@@ -55,10 +56,15 @@ $(ENGINE_DIR)/check_faults.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.t
 check-engine: $(ENGINE_DIR)/check_placed.log $(ENGINE_DIR)/check_floorplan.log $(ENGINE_DIR)/check_faults.log
 
 early-engine: $(ENGINE_DIR)/4_place.odb
-	signoff run signoff/engine.toml --early $(ENGINE_DIR)/4_place.def --out build/ci/early-engine
+	signoff run signoff/engine$(GRADE_SUFFIX).toml --early $(ENGINE_DIR)/4_place.def --out build/ci/early-engine$(GRADE_SUFFIX)
 
 early-demapper: $(DEMAPPER_DIR)/synth/demapper.v
-	signoff run signoff/demapper.toml --early $(DEMAPPER_DIR)/synth/demapper.v --out build/ci/early-demapper
+	signoff run signoff/demapper$(GRADE_SUFFIX).toml --early $(DEMAPPER_DIR)/synth/demapper.v --out build/ci/early-demapper$(GRADE_SUFFIX)
+
+# 1 GHz grade
+# NAME-1g makes the target NAME of the 1 GHz grade, in build/1g.
+%-1g:
+	$(MAKE) GRADE=1g $*
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -67,7 +73,8 @@ function:
 	signoff run signoff/engine.toml --only lock,design,bench -j 8 --out build/ci/function-engine
 
 # what CI runs on every landing
-CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault
+CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault \
+	check-engine-1g early-engine-1g
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -83,26 +90,61 @@ model-check-fault:
 	grep -qE "record LLRs|saturated fields" build/model/fault/run.log
 	@echo "model check failed on the narrow record, as it must"
 
-# every level of both revisions from a clean checkout to GDS, then the whole
-# sign-off runs, each engine before its top since the top's levels check reads
-# the engine's verdict, and the project's own checks. SIGNOFF_FLAGS takes
-# --record (and --release for a release run).
+# every level of both revisions of both grades from a clean checkout to GDS,
+# then the whole sign-off runs, each engine before its top since the top's
+# levels check reads the engine's verdict, and the project's own checks.
+# SIGNOFF_FLAGS takes --record (and --release for a release run).
 # The sign-off runs keep going past a failed run and leave their verdict in
 # SIGNOFF_STATUS, and only the own checks' line names $(MAKE), so that
 # make -n signoff runs nothing.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff.status
-OWN_CHECKS := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault reset-xcheck \
-	random-start own-sim-faults loop-proof loop-proof-fault loop-paths model-check-eco model-check-eco-fault \
-	eco-targets eco-targets-fault handoff handoff-check
+LAYOUTS := engine gds-demapper eco-engine eco-demapper
+SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco
+OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
+	scan-flush scan-flush-fault reset-xcheck random-start own-sim-faults loop-proof loop-proof-fault loop-paths \
+	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check
+# checks of the 1 GHz grade's own layouts
+OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
+	loop-paths eco-targets eco-targets-fault handoff handoff-check
 
 .PHONY: signoff
-signoff: engine gds-demapper eco-engine eco-demapper
+signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
 	status=0; \
-	signoff run signoff/engine.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/demapper.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/engine_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/demapper_eco.toml -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		jobs=8; case $$config in demapper*) jobs=10;; esac; \
+		signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_1G:%=%-1g)
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: a sign-off run failed"; exit 1; }
+
+# The 900 MHz revisions are frozen at release 1.0.1, so their routed DEFs and
+# GDS must come out of this build as they were released.
+FROZEN_REFERENCE := runs/frozen_layouts.tsv
+FROZEN_FAULTS := build/frozen/faults
+
+.PHONY: frozen-layouts frozen-layouts-fault
+frozen-layouts:
+	python3 scripts/frozen_layouts.py check --build build --reference $(FROZEN_REFERENCE)
+
+# A copy of the layouts with one engine cell moved in the DEF, and one with a
+# shape of the engine GDS shifted, must fail. One whose GDS differs only in
+# its date fields must pass, since those are all that the check leaves out.
+frozen-layouts-fault: tests/cases/frozen_moved_cell.awk tests/cases/frozen_gds_shift.py tests/cases/frozen_restamped.py
+	rm -rf $(FROZEN_FAULTS) && mkdir -p $(FROZEN_FAULTS)
+	python3 scripts/frozen_layouts.py copy --build build --to $(FROZEN_FAULTS)/moved_cell
+	awk -f tests/cases/frozen_moved_cell.awk build/engine/final/engine.def > $(FROZEN_FAULTS)/moved_cell/engine/final/engine.def
+	! python3 scripts/frozen_layouts.py check --build $(FROZEN_FAULTS)/moved_cell --reference $(FROZEN_REFERENCE) > $(FROZEN_FAULTS)/moved_cell.log
+	grep -q "^FAIL  engine/final/engine.def: digest" $(FROZEN_FAULTS)/moved_cell.log
+	grep -q "^FROZEN FAIL 1 of 9" $(FROZEN_FAULTS)/moved_cell.log
+	python3 scripts/frozen_layouts.py copy --build build --to $(FROZEN_FAULTS)/gds_shift
+	python3 tests/cases/frozen_gds_shift.py build/engine/final/engine.gds $(FROZEN_FAULTS)/gds_shift/engine/final/engine.gds
+	! python3 scripts/frozen_layouts.py check --build $(FROZEN_FAULTS)/gds_shift --reference $(FROZEN_REFERENCE) > $(FROZEN_FAULTS)/gds_shift.log
+	grep -q "^FAIL  engine/final/engine.gds: digest" $(FROZEN_FAULTS)/gds_shift.log
+	grep -q "^FROZEN FAIL 1 of 9" $(FROZEN_FAULTS)/gds_shift.log
+	python3 scripts/frozen_layouts.py copy --build build --to $(FROZEN_FAULTS)/restamped
+	python3 tests/cases/frozen_restamped.py build/engine/final/engine.gds $(FROZEN_FAULTS)/restamped/engine/final/engine.gds
+	! cmp -s build/engine/final/engine.gds $(FROZEN_FAULTS)/restamped/engine/final/engine.gds
+	python3 scripts/frozen_layouts.py check --build $(FROZEN_FAULTS)/restamped --reference $(FROZEN_REFERENCE) > $(FROZEN_FAULTS)/restamped.log
+	@echo "frozen-layouts-fault: the check failed on the moved cell and on the shifted shape, as it must"
