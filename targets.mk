@@ -110,3 +110,16 @@ $(LOOP_PATHS_DIR)/eco.txt: $(ECO_ENGINE_DIR)/final/engine.odb scripts/loop_paths
 
 .PHONY: loop-paths
 loop-paths: $(LOOP_PATHS_DIR)/base.txt $(LOOP_PATHS_DIR)/eco.txt
+
+# worst setup and hold path of each class of path, at placement and routed
+CLASS_DIR ?= $(FLOW_BUILD)/classes
+class_paths = CLASS_LEVEL=$(1) CLASS_LAYOUT=$(2) CLASS_SDC=$(3) CLASS_REPORT=$(CLASS_DIR)/$(4) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	$(call lay_out,scripts/class_paths.tcl,$(CLASS_DIR),$(2),$(CLASS_DIR)/$(4).log) && grep -hE "^(max|min) " $(CLASS_DIR)/$(4).log
+
+.PHONY: class-paths
+class-paths: $(ENGINE_DIR)/4_place.odb $(ENGINE_DIR)/final/engine.odb $(DEMAPPER_DIR)/4_place.odb $(DEMAPPER_DIR)/7_route.odb scripts/class_paths.tcl
+	@mkdir -p $(CLASS_DIR)
+	$(call class_paths,engine,$(ENGINE_DIR)/4_place.odb,$(ENGINE_CONSTRAINTS),engine_place)
+	$(call class_paths,engine,$(ENGINE_DIR)/final/engine.odb,$(ENGINE_CONSTRAINTS),engine_final)
+	$(call class_paths,demapper,$(DEMAPPER_DIR)/4_place.odb,$(DEMAPPER_CONSTRAINTS),demapper_place)
+	$(call class_paths,demapper,$(DEMAPPER_DIR)/7_route.odb,$(DEMAPPER_CONSTRAINTS),demapper_route)

@@ -7,6 +7,8 @@ The table keeps each case, the fix now in the Daisywheel-SDM Specification, and 
 Cases DR14 to DR18 were found on a second reading of the plan, and DR19 in the design of the egress.
 Cases DR20 to DR23 were found on a reading, against the requirements and the plan, of the changes made after the routed freeze: the loop restructure, the removal of ``llr_tag``, the top grid, the ECO and the hand-off views.
 The same reading found these to hold: both loops equal the frozen RTL by the modular identity, with the reference taken from the RTL freeze and registers paired; the ECO's arithmetic fits its widths; the ECO's cone copy matches 119 gates added, 72 removed and none moved; the grid derivation's currents, resistances and 4.25 mV total recompute; and every README figure traces to a run record.
+Cases DR24 to DR27 were found on a reading of the plan for the 1 GHz speed grade, its locked limits and release 1.0.1.
+That reading found these to hold: the absolute port budgets, the 111 ps and 222 ps lost on the port paths, the scaled macro power, the throughput goal and the locked limits agree with the plan, static IR drop should rise only slightly, and utilization may reach about 56% in the release 1.0 outline if cells are upsized.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -133,3 +135,23 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - low
      - The ECO engine's and top's LEF are compared with the base ones section by section, byte for byte but for comment lines, and the pin names, directions and bus widths of their timing views at each corner. The shared top DEF is kept, but is no longer taken as the evidence.
      - ``make handoff-check`` (the ECO comparison of both levels), with the moved-pin and turned-pin fault cases in ``handoff-check-fault``
+   * - DR24
+     - A 1 GHz fix in a file that the 900 MHz revisions share (the combiner RTL, the constraint files' period of 1,111 ps and engine budget of 667 ps, the 667 ps ``scan_en`` delay of five stage scripts) rebuilds the 900 MHz base. Its routed DEF is the frozen start of the released ECO revision, so the ECO would be redone on a new base and its patch might no longer apply.
+     - high
+     - The 900 MHz revisions are frozen. The 1 GHz grade has design descriptions, constraints and stage scripts of its own, selected by ``GRADE=1g`` and built in build/1g. An RTL change for it would be a patch on a copy, proved equivalent to the frozen RTL; none was needed.
+     - ``make frozen-layouts`` in ``make signoff`` (routed DEFs and GDS against release 1.0.1's digests), with the moved-cell and shifted-shape fault cases in ``make frozen-layouts-fault``
+   * - DR25
+     - Closing 1 GHz by sizing and placement inside the lanes can use up the combiner's room for the ECO's gates, and the grade would ship with no ECO revision.
+     - high
+     - ``engine_1g_eco`` and ``demapper_1g_eco`` are built with the same patches and ECO script on the routed 1 GHz base. The 1 GHz closure leaves the combiner's clip stage and density alone.
+     - whole sign-off of both, ``make eco-targets-1g``
+   * - DR26
+     - The top's estimated 13 ps shortfall at 1 GHz is read through engine timing models written with the router's joint-input timing, while flat timing gives about +28 ps, so sizing the top or changing RTL against those models would fix a path that is not short.
+     - medium
+     - The 1 GHz engine models are written with single-input timing, and the top's tree allows for the insertion delay of the routed 1 GHz engine's models. Hold is judged flat at FF.
+     - ``make flat-timing-1g`` against the top's sign-off figure, run record Speed grade at 1 GHz
+   * - DR27
+     - Figures derived from 1,111 ps stay in place at 1 GHz: the reset inputs' 1,111 ps bound, the 100 ps port-register skew budget derived from a 667 ps top share, and the flow's 30 ps margin against sign-off's port-register bar (55.5 ps at 900 MHz, 50 ps at 1 GHz).
+     - medium
+     - Each is derived again in the specification's section Speed grade at 1 GHz: 1,000 ps, 90 ps and 25 ps, with the engine budget at 600 ps.
+     - ``make check-targets-1g`` with the 90 ps skew bound, ``make own-targets-faults-1g``

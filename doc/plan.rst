@@ -742,6 +742,54 @@ The port-register skew across the levels is therefore budgeted at 100 ps at eith
 At FF the skew must also stay below the shortest top leg less the 8 ps hold uncertainty, and flat timing checks that leg directly as the hold slack of the paths that cross an engine boundary.
 The project's targets check holds the skew, read from flat timing in the functional mode at SS and FF, to 100 ps.
 
+Speed grade at 1 GHz
+====================
+
+A second speed grade runs ``clk`` at 1 GHz (1.000 ns) and ``ctrl_clk`` at 500 MHz (2.000 ns, high from 0 to 1.000 ns), with scan shift at 100 MHz as before.
+Its function, RTL, outlines, pins, floorplan, corners, uncertainty, derates, SLVT share, utilization, channels, layers and IR-drop shares are the 900 MHz grade's, and it comes in both revisions.
+The design, the constraints and the stage scripts of the 1 GHz grade are its own (``designs/*_1g*.json``, ``constraints/*_1g.sdc``, ``flow/1g/``), so that the 900 MHz grade's layouts are rebuilt exactly as released.
+
+The neighbours' port budgets are absolute times, so the block's share of each port path shrinks by the whole 111 ps, and by 222 ps on AXI4-Lite.
+Every other figure that this specification derives from the period is derived again below.
+
+==============================================================  ============  ============
+item                                                            900 MHz       1 GHz
+==============================================================  ============  ============
+``clk`` period                                                  1,111 ps      1,000 ps
+``ctrl_clk`` period                                             2,222 ps      2,000 ps
+``s_axis_`` left inside the block after uncertainty             578 ps        467 ps
+``m_axis_`` left inside the block after uncertainty             633 ps        522 ps
+``s_axil_`` left inside the block after uncertainty             1,089 ps      867 ps
+engine pin budget, the top's 60% of the period                  667 ps        600 ps
+left to the engine on a pin path                                444 ps        400 ps
+reset inputs to their synchronizers, one ``clk`` period         1,111 ps      1,000 ps
+port-register skew across the levels, 15% of the top's share    100 ps        90 ps
+longest top leg at SS after uncertainty and skew                534 ps        477 ps
+sign-off's port-register bar, 5% of the period                  55.5 ps       50 ps
+flow's margin for a port register off the mean                  30 ps         25 ps
+macro power, 64x256 and 256x128                                 2.50 mW       2.78 mW
+macro power, 64x64 and 32x46                                    1.00 mW       1.11 mW
+==============================================================  ============  ============
+
+The top keeps 60% of the period on each side of an engine pin, as at 900 MHz, because its legs are wires of up to half the strip whose delay does not shrink with the period, while the engine's pin registers need only part of what is left to it.
+The engine's constraints therefore carry input and output delays of 600 ps.
+The skew budget stays at 15% of the top's share, which is 90 ps and leaves 600 - 33 - 90 = 477 ps at SS for the longest top leg.
+The project's targets check holds the skew read from flat timing to 90 ps in the 1 GHz grade.
+
+The reset inputs stay bounded to one ``clk`` period from the pin, now 1,000 ps, so that the minimum reset lengths, which are counted in cycles, still count from the pin.
+
+Sign-off holds every port register's clock within 5% of the period of the mean arrival, which is 50 ps at 1 GHz.
+The top's port-clock step works on global-route parasitics, which read a register's offset up to 17 ps smaller than sign-off's extraction in the first 1 GHz layout.
+It therefore acts on any port register more than 25 ps off the mean, leaving 25 ps of the bar for that difference.
+An early register gets delay buffers on its own clock pin, and a late one is moved up its branch of the tree, one buffer level at a time.
+
+The engine's timing models are written with the inputs of each gate timed one at a time, as sign-off times them.
+The router's default times inputs that carry one signal as switching together, and read the engine's worst path 25 ps slow.
+The top's tree allows for each engine's insertion delay as given in the routed 1 GHz engine's own models.
+
+Macro power is mostly dynamic, so it scales with the clock, to 2.78 mW for each 64x256 or 256x128 macro and 1.11 mW for each 64x64 or 32x46 macro.
+The throughput per cycle is unchanged, so the 4.41 LLRs per lane-cycle goal holds at either grade.
+
 Late change
 ===========
 
