@@ -112,7 +112,7 @@ OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine 
 signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		jobs=8; case $$config in demapper*) jobs=10;; esac; \
+		jobs=12; \
 		signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	echo $$status > $(SIGNOFF_STATUS)

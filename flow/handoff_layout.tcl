@@ -15,7 +15,10 @@ set grade_line ""
 if {$grade ne ""} {
     set constraints constraints/${level}_$grade.sdc
     set library ${level}_$grade
-    set grade_line [dict get {1g "1 GHz grade, clk 1.000 ns and ctrl_clk 2.000 ns"} $grade]
+    set grade_line [dict get {1g "1 GHz grade, clk 1.000 ns"} $grade]
+    if {$level eq "demapper"} {
+        append grade_line [dict get {1g " and ctrl_clk 2.000 ns"} $grade]
+    }
 }
 
 proc name_grade {path comment} {

@@ -3,4 +3,4 @@
 /^current_design /a\
 source /opt/signoff/sdc.tcl\
 set outside [at_mean_arrival clk]
-0,/^set_input_delay 667.0000 -clock \[get_clocks {clk}\] -max -add_delay -reference_pin \[get_pins {[^}]*}\] /s//set_input_delay 667.0000 -max -add_delay {*}$outside /
+0,/^set_input_delay \([0-9.]*\) -clock \[get_clocks {clk}\] -max -add_delay -reference_pin \[get_pins {[^}]*}\] /s//set_input_delay \1 -max -add_delay {*}$outside /
