@@ -110,8 +110,8 @@ handoff-check-$(1): $(foreach level,engine demapper,$(HANDOFF_DIR)/$(1)/work/che
 endef
 
 # The read-back runs in fresh sessions of the open tools, with none of the
-# flow's variables in their environment.
-handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS timeout $(HANDOFF_CHECK_TIMEOUT)
+# flow's variables in their environment but the grade.
+handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS CHECK_GRADE=$(GRADE) timeout $(HANDOFF_CHECK_TIMEOUT)
 handoff_checker = $(handoff_fresh) sta -no_splash -exit flow/handoff_check.tcl
 handoff_comparer = $(handoff_fresh) sta -no_splash -exit flow/handoff_compare.tcl
 

@@ -313,9 +313,14 @@ if {[info exists ::env(CHECK_LIBERTY)]} {
 foreach complaint [complaints [list read_liberty $liberty]] {
     fail "read_liberty: $complaint"
 }
-set model [get_lib_cells -quiet ${level}_$corner_role/$level]
+# a grade other than the 900 MHz release names itself in the library
+set library ${level}_$corner_role
+if {[info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne ""} {
+    set library ${level}_$::env(CHECK_GRADE)_$corner_role
+}
+set model [get_lib_cells -quiet $library/$level]
 if {![llength $model]} {
-    fail "[file tail $liberty] holds no cell $level in library ${level}_$corner_role"
+    fail "[file tail $liberty] holds no cell $level in library $library"
 } else {
     # a bus is listed once whole and once by its bits
     set model_pins {}

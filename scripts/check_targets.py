@@ -305,7 +305,7 @@ def ir_drop(signoff_dir):
                engine + top <= IR_DROP_MAX)
 
 
-def clock_arrival(flat_dir, sessions):
+def clock_arrival(flat_dir, sessions, skew_max):
     for session in sessions:
         target = f"clock arrival at port registers, {session}"
         path = Path(flat_dir) / f"clock_arrival.{session}.tsv"
@@ -321,8 +321,8 @@ def clock_arrival(flat_dir, sessions):
             continue
         every = [time for times in levels.values() for time in times]
         skew = max(every) - min(every)
-        result(target, f"{len(every)} registers, skew across the levels {skew:.1f} ps, at most {SKEW_MAX_PS:g} ps",
-               skew <= SKEW_MAX_PS)
+        result(target, f"{len(every)} registers, skew across the levels {skew:.1f} ps, at most {skew_max:g} ps",
+               skew <= skew_max)
         for level, times in sorted(levels.items()):
             print(f"      {level:<11} {len(times):4d} registers  insertion min {min(times):6.1f}  "
                   f"mean {sum(times) / len(times):6.1f}  max {max(times):6.1f} ps  skew {max(times) - min(times):5.1f} ps")
@@ -342,8 +342,6 @@ def main():
                         help="sign-off configurations of the engine and the top, whose reports give the drops")
     parser.add_argument("--skew-max", type=float, default=SKEW_MAX_PS)
     args = parser.parse_args()
-    global SKEW_MAX_PS
-    SKEW_MAX_PS = args.skew_max
     CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
     lefs = [f"{args.platform}/lef/{name}.lef" for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
@@ -367,7 +365,7 @@ def main():
     layers("engine", engine)
     layers("demapper", top)
     ir_drop(args.signoff)
-    clock_arrival(args.flat, args.sessions.split())
+    clock_arrival(args.flat, args.sessions.split(), args.skew_max)
 
     if failures:
         print(f"TARGETS FAIL: {len(failures)} of the targets missed or not measured")
