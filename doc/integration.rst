@@ -286,3 +286,28 @@ Sign-off's own parasitics are not handed off, because the timing models are writ
 For the engine it reads setup at SS 5.5 ps and hold at SS 1.3 ps worse than sign-off, which is on the safe side, and hold at FF 0.4 ps better (8.1 ps against 7.6 ps).
 For the top it reads setup at SS 1.4 ps and hold at FF 4.9 ps worse than sign-off, and that difference has not been traced.
 Timing figures that involve an SRAM rest on the SRAMs' typical-only timing view and are estimates.
+
+Speed grade at 1 GHz
+====================
+
+The 1 GHz grade is the same block at ``clk`` 1 GHz and ``ctrl_clk`` 500 MHz, in the same outlines, with the same pins, port budgets, supplies and scan.
+Its views come from ``make handoff-1g`` in ``build/1g/handoff_1g/REVISION/LEVEL/``, with the same file names as the 900 MHz grade's.
+Both grades ship cells named ``engine`` and ``demapper``, so every view of the 1 GHz grade names it: the timing models' libraries are ``engine_1g_CORNER`` and ``demapper_1g_CORNER``, and the abstract, the netlist and each SDC begin with a comment line that gives the grade and its clocks.
+The 900 MHz views are unchanged from release 1.0.1.
+
+The engine's timing models of this grade are written with the inputs of a gate timed one at a time, as sign-off times them.
+The engine pins of the 1 GHz engine carry input and output delays of 600 ps inside the top, and the reset inputs are bounded to 1,000 ps from the pin (the Daisywheel-SDM Specification, section Speed grade at 1 GHz).
+Macro power at 1 GHz is 2.78 mW for each 64x256 or 256x128 macro and 1.11 mW for each 64x64 or 32x46 macro.
+
+The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins.
+``ctrl_clk`` must therefore reach its pin no more than 15 ps after the ``clk`` edge that it rises with, and no more than 55 ps before it.
+
+==========================  ==============  ==============  ==============  ==============
+crossing                    setup, SS (ps)  hold, SS (ps)   setup, FF (ps)  hold, FF (ps)
+==========================  ==============  ==============  ==============  ==============
+``clk`` to ``ctrl_clk``     543.9           15.0            697.1           30.0
+``ctrl_clk`` to ``clk``     109.6           162.4           515.1           55.7
+==========================  ==============  ==============  ==============  ==============
+
+The read-back of the 1 GHz base views gives a worst setup slack at SS of 90.9 ps for the engine and 59.1 ps for the top, and a hold slack at FF of 6.6 ps and 2.8 ps.
+Sign-off's whole runs read 95.2 ps and 61.3 ps in setup, and 7.2 ps and 3.9 ps in hold, on its own extraction, so the hand-off's router extraction is on the safe side at this grade in both setup and hold.

@@ -19,6 +19,12 @@ engine, 502 rows       signoff   +151.2       0          +7.6        0         0
 top, third pass        signoff   +97.7        0          +6.0        0         0         6,074        demapper_third_pass.rst
 engine, ECO            signoff   +151.2       0          +7.4        0         0         3,532        engine_eco.rst
 top, ECO revision      signoff   +97.7        0          +6.0        0         0         6,074        engine_eco.rst
+engine 1 GHz, first    placed    +41.0                                                                speed_grade_1g.rst
+top 1 GHz, first       signoff   +61.4        0          +3.9        0                                speed_grade_1g.rst
+engine 1 GHz           signoff   +95.2        0          +7.2        0         0         3,523        speed_grade_1g.rst
+top 1 GHz              signoff   +61.3        0          +3.9        0         0         6,182        speed_grade_1g.rst
+engine 1 GHz, ECO      signoff   +95.3        0          +7.0        0         0         3,529        speed_grade_1g.rst
+top 1 GHz, ECO         signoff   +61.3        0          +3.9        0         0         6,182        speed_grade_1g.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
@@ -27,7 +33,12 @@ signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit f6abf1d, and
 overflow is that of the route after the clock tree, with a quarter of every
 layer kept for detailed routing (the floorplan's own global route of the
 engine ends one track over at the lane 1 table, see engine_margin.rst).
-Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
+The 1 GHz rows come from ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit 924d0fb, which gave the same figures for the 900 MHz
+rows, but for the first two 1 GHz rows: the engine's first placement is the
+router's worst class slack with ideal clocks, and the first routed top is
+sign-off's timing group before the late port register was moved (its clocks
+check failed at 52.8 ps against 50 ps). Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
 slack before and after the restructure), llr_tag_removal.rst,
 mutant_survivors.rst, scan_flush.rst (scan flush of the final netlists) and
 handoff_timing.rst (shift-mode constraints that the open timer times, and the
