@@ -84,4 +84,23 @@ synthesis sees rather than the form of the loop. Synthesized alone to its
 limit, the forward form is 90 ps slower than the frozen one and 26% smaller,
 and the backward form 20 ps faster.
 
+At 1 GHz the same RTL and loop forms give, from the routed 1 GHz engine of
+commit 924d0fb (``make loop-paths-1g``), in ps:
+
+=========  ====  ===========  ===========
+loop       lane  base, 1 GHz  ECO, 1 GHz
+=========  ====  ===========  ===========
+forward    0     +110.1       +110.1
+forward    1     +101.8       +101.8
+forward    2     +107.3       +107.3
+backward   0     +112.9       +112.9
+backward   1     +102.4       +102.4
+backward   2     +101.3       +100.0
+=========  ====  ===========  ===========
+
+The 111 ps shorter period takes only 33 to 76 ps off each loop's slack, because
+synthesis maps the adders faster against the tighter clock. The loops keep
+one digit step per cycle at 1 GHz, and sign-off's worst engine path at that
+grade lies in the combiner's input stage, not in a loop.
+
 No timing exception touches either loop.
