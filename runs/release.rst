@@ -1,6 +1,64 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 8e4b2e3. Its RTL, scripts and constraints are those of
+commit 924d0fb, from which both levels of both revisions of both speed
+grades were rebuilt and signed off; the commit between the two adds only the
+recorded figures, records and documents. Release 1.1 adds the 1 GHz speed
+grade (``engine_1g``, ``demapper_1g``, ``engine_1g_eco``,
+``demapper_1g_eco``) in the same outlines and pins, and keeps the 900 MHz
+revisions exactly as in release 1.0.1 (design review DR24 to DR27, run
+record speed_grade_1g.rst).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 924d0fb rebuilt
+every level from RTL to GDS, ran the eight whole sign-off runs with
+``--record`` and then the project's own checks of both grades, in 3 hours
+4 minutes (19:50 to 22:54 UTC), with CI and the checks of a second build
+sharing the machine for part of it::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``make signoff`` ended with exit 0, and every own check of both grades
+passed, among them::
+
+    FROZEN PASS 9 layouts as in release 1.0.1
+    frozen-layouts-fault: the check failed on the moved cell and on the shifted shape, as it must
+    FLAT PASS func.slow / func.fast / shift.slow / shift.fast   (each grade)
+    TARGETS PASS                                                (each grade)
+    own-targets-faults: each check failed on its bad input      (each grade)
+    scan-flush-fault: the flush failed on the cut link and on the exchanged stages, as it must   (each grade)
+    ECO TARGETS PASS                                            (each grade)
+    base: 14 read-back sessions passed / eco: 14 read-back sessions passed   (each grade)
+    ECO model check failed on the half-down rounding, as it must
+
+The 900 MHz figures in runs/signoff.csv are unchanged, and the four 1 GHz
+configurations gained their rows. The clone was then fast-forwarded to
+8e4b2e3, whose only changes to the build's inputs are those figures, and
+``signoff run signoff/NAME.toml -j 12 --release`` ran on each configuration
+in that build, from 21:46 to 23:15 UTC, the first four beside the own checks
+of the record run::
+
+    SIGNOFF PASS engine_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The verdict lines of every run are in runs/excerpts/.
+
 Release 1.0.1
 -------------
 

@@ -8,7 +8,7 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 ## Status
 
-All eight configurations pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` at 900 MHz, and `engine_1g`, `demapper_1g`, `engine_1g_eco` and `demapper_1g_eco` at 1 GHz, each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 924d0fb, and the project's own checks ran after them in the same build, the check that the 900 MHz layouts are those of release 1.0.1 among them (their results are in [runs/release.rst](runs/release.rst) once the run has ended). The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The 900 MHz revisions are frozen at release 1.0.1: the rebuild gave their routed DEFs byte for byte and their GDS byte for byte but for the writer's date fields, and their figures are unchanged. The 1 GHz grade closed without an RTL change, sizing pass or SLVT pass of its own; its only closure step moved one late port register of the top up its clock branch ([runs/speed_grade_1g.rst](runs/speed_grade_1g.rst)). Release 1.0.1 (3165dac) is the last release, and its record is [runs/release.rst](runs/release.rst).
+All eight configurations pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` at 900 MHz, and `engine_1g`, `demapper_1g`, `engine_1g_eco` and `demapper_1g_eco` at 1 GHz, each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 924d0fb, and every own check of that run passed, the check that the 900 MHz layouts are those of release 1.0.1 among them. The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The 900 MHz revisions are frozen at release 1.0.1: the rebuild gave their routed DEFs byte for byte and their GDS byte for byte but for the writer's date fields, and their figures are unchanged. The 1 GHz grade closed without an RTL change, sizing pass or SLVT pass of its own; its only closure step moved one late port register of the top up its clock branch ([runs/speed_grade_1g.rst](runs/speed_grade_1g.rst)). Release 1.1 is commit 8e4b2e3: `signoff run --release` passed on all eight configurations from that build ([runs/release.rst](runs/release.rst)). Release 1.0.1 was commit 3165dac.
 
 | target (requirements sheet; 1 GHz grade from the architecture notes) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | source |
 |---|---|---|---|---|---|
