@@ -19,6 +19,8 @@ ENGINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 ENGINE_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
 ENGINE_SDC := $(ENGINE_CONSTRAINTS) constraints/derates.sdc constraints/scan_enable.sdc
 LAYOUT_COMMON := flow/libraries.tcl $(ENGINE_SDC) tools/tools.mk flow/flow.mk
+# the 1 GHz grade places spare cells
+SPARE_FILES := $(if $(GRADE),flow/1g/spares.tcl flow/1g/spare_mix.tsv)
 
 DEMAPPER_DIR := $(FLOW_BUILD)/demapper
 DEMAPPER_CONSTRAINTS := constraints/demapper$(GRADE_SUFFIX).sdc
@@ -67,7 +69,7 @@ floorplan-engine: $(ENGINE_DIR)/3_scan.odb
 
 # placement and scan chains
 $(ENGINE_DIR)/place.inputs: $(ENGINE_DIR)/3_scan.odb content-check
-	$(call hashes,$(ENGINE_DIR)/3_scan.def $(STAGES)/engine_place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/3_scan.def $(STAGES)/engine_place.tcl flow/scan_stitch.tcl $(SPARE_FILES) $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/4_place.odb: $(ENGINE_DIR)/place.inputs
 	$(call lay_out,$(STAGES)/engine_place.tcl,$(ENGINE_DIR),$(ENGINE_DIR)/synth/engine.v,$(ENGINE_DIR)/4_place.log)
@@ -191,7 +193,7 @@ $(DEMAPPER_DIR)/3_scan.odb: $(DEMAPPER_DIR)/floorplan.inputs
 floorplan-demapper: $(DEMAPPER_DIR)/3_scan.odb
 
 $(DEMAPPER_DIR)/place.inputs: $(DEMAPPER_DIR)/3_scan.odb content-check
-	$(call hashes,$(DEMAPPER_DIR)/3_scan.def $(DEMAPPER_VIEWS) $(STAGES)/demapper_place.tcl flow/scan_stitch.tcl $(DEMAPPER_LAYOUT))
+	$(call hashes,$(DEMAPPER_DIR)/3_scan.def $(DEMAPPER_VIEWS) $(STAGES)/demapper_place.tcl flow/scan_stitch.tcl $(SPARE_FILES) $(DEMAPPER_LAYOUT))
 
 $(DEMAPPER_DIR)/4_place.odb: $(DEMAPPER_DIR)/place.inputs
 	$(call demapper_lay_out,$(STAGES)/demapper_place.tcl,$(DEMAPPER_DIR)/4_place.log)

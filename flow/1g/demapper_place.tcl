@@ -19,6 +19,47 @@ global_placement -timing_driven -density 0.5
 write_db $out/4_1_global.odb
 write_def $out/4_1_global.def
 
+# spare cells
+# The top keeps a smaller reserve than the engines, for later fixes at this
+# level: groups spread along each of its four units, one for every thousand
+# of the unit's cells and at least two, each at the middle cell of its share
+# of the unit. The top has no spare flops.
+source flow/1g/spares.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spare_rows [spare_row_boxes $block]
+set spare_keepouts [spare_keepouts $block [expr {2 * $dbu}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reserve_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L}
+set spares {}
+foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store tablestore u_egress egress} {
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[string match "$unit.*" [string map {\\ ""} [$inst getName]]]} {
+            lappend places [$inst getLocation]
+        }
+    }
+    set groups [expr {max(2, [llength $places] / 1000)}]
+    set places [lsort -integer -index 0 $places]
+    set share [expr {[llength $places] / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set chunk [lrange $places [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
+        lassign [lindex [lsort -integer -index 1 $chunk] [expr {[llength $chunk] / 2}]] x y
+        lappend spares {*}[spare_group $block $region$group $reserve_masters $x $y [expr {3 * $dbu}] \
+            [expr {2 * $site_width}] NULL NULL]
+    }
+    puts "spares: $groups groups in $unit"
+}
+global_connect
+set_dont_touch [get_cells spare_*]
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+puts "spares: [llength $spares] cells, [format %.1f [spare_area $spares]] um2"
+
 # scan chains
 # Chains 8 to 10 take the clk flops and chain 11 the ctrl_clk flops. The scan
 # ports are on the west edge.
@@ -80,6 +121,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+puts "spares: [spare_hold_places $block] held in place"
 
 write_db $out/4_place.odb
 write_def $out/4_place.def

@@ -135,6 +135,10 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# spare flops
+# Now that the tree is built, the spare flops are held like the other spares.
+set_dont_touch [get_cells spare_*]
+
 # timing repair
 # Setup is repaired at the slow corner and hold at the fast one. Hold keeps
 # 15 ps in hand, for flat timing at the top and for extraction.

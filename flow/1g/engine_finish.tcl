@@ -30,6 +30,17 @@ check_placement
 source $::env(FLOW_HOOKS)/route_check.tcl
 check_antennas
 
+# spare outputs open to later changes again
+set block [ord::get_db_block]
+set cleared 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M2"} {
+        odb::dbObstruction_destroy $obstruction
+        incr cleared
+    }
+}
+puts "spares: $cleared obstructions taken off"
+
 # final database and views
 # They are written before extraction, which drops the router's patches.
 file mkdir $out/final

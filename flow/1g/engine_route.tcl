@@ -12,6 +12,24 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk 600 [get_ports scan_en]
 set_max_fanout 24 [get_ports scan_en]
 
+# spare outputs
+# Wiring over an unused spare's output would leave a later change no way onto
+# it, so M2 is kept clear above the outputs of the lane clusters while the
+# base is routed. The finishing stage takes the obstructions off again.
+set block [ord::get_db_block]
+set m2 [[ord::get_db_tech] findLayer M2]
+set spare_obstructions 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_lane\d+_\d+$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        odb::dbObstruction_create $block $m2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr spare_obstructions
+    }
+}
+puts "spares: M2 kept clear over $spare_obstructions outputs"
+
 # global route
 # Layers and reserve as in the floorplan proof, now with the clock nets.
 set_routing_layers -signal M2-M5 -clock M2-M5
