@@ -7,6 +7,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include checks.mk
 include eco.mk
+include tools/spares.mk
+include flow/spares.mk
 include flow/eco.mk
 include targets.mk
 include flow/handoff.mk
@@ -74,7 +76,7 @@ function:
 
 # what CI runs on every landing
 CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault \
-	check-engine-1g early-engine-1g
+	check-engine-1g early-engine-1g spare-mix-check-1g spare-mix-fault-1g
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -106,7 +108,8 @@ OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-
 	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
-	loop-paths eco-targets eco-targets-fault handoff handoff-check
+	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof \
+	spare-cone-proof-fault
 
 .PHONY: signoff
 signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)

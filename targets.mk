@@ -53,10 +53,16 @@ flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/timing.%.log)
 # whole sign-off runs of the grade's base configurations.
 SIGNOFF_REPORTS := build/signoff
 PORT_SKEW_MAX := $(if $(GRADE),90,100)
+# The 1 GHz grade's base levels carry spare cells. Its engine must still
+# read 54% from the routed DEF with them, below 54.5% (the Daisywheel-SDM
+# architecture, Spare cells and a metal-only ECO).
+SPARE_MIX ?= flow/1g/spare_mix.tsv
+SPARE_UTILIZATION_MAX := 54.5
+SPARE_TARGETS := $(if $(filter 1g,$(GRADE)), --spares $(SPARE_MIX) --utilization-max $(SPARE_UTILIZATION_MAX))
 TARGETS_CHECK = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
-	--engine-def $(ENGINE_DIR)/final/engine.def --engine-netlist $(1) \
+	--engine-def $(or $(5),$(ENGINE_DIR)/final/engine.def) --engine-netlist $(1) \
 	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(or $(4),$(FLAT_DIR)) \
-	--configurations engine$(GRADE_SUFFIX) demapper$(GRADE_SUFFIX) --skew-max $(PORT_SKEW_MAX)
+	--configurations engine$(GRADE_SUFFIX) demapper$(GRADE_SUFFIX) --skew-max $(PORT_SKEW_MAX)$(SPARE_TARGETS)
 
 check-targets:
 	@mkdir -p $(FLAT_DIR)
@@ -67,7 +73,8 @@ check-targets:
 TARGET_FAULTS = $(FLAT_DIR)/faults
 
 own-targets-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_DEF) \
-		scripts/flat_timing.tcl scripts/check_targets.py tests/cases/target_faults.py tests/cases/flat_short_period.sed
+		scripts/flat_timing.tcl scripts/check_targets.py tests/cases/target_faults.py tests/cases/flat_short_period.sed \
+		$(if $(filter 1g,$(GRADE)),scripts/spares.py $(SPARE_MIX))
 	@mkdir -p $(TARGET_FAULTS)/missing_spef $(TARGET_FAULTS)/unannotated $(TARGET_FAULTS)/short_period
 	! $(call flat_session,func.slow,$(TARGET_FAULTS)/missing_spef/timing.log,$(DEMAPPER_CONSTRAINTS),$(FLAT_TOP_SPEF),$(TARGET_FAULTS)/engine.spef)
 	grep -m1 "FLAT FAIL missing file $(TARGET_FAULTS)/engine.spef" $(TARGET_FAULTS)/missing_spef/timing.log
@@ -93,6 +100,17 @@ own-targets-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) 
 	python3 tests/cases/target_faults.py late $(FLAT_DIR) $(TARGET_FAULTS)/late_engine u_engine_2 120
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),$(TARGET_FAULTS)/late_engine) > $(TARGET_FAULTS)/late_engine.log 2>&1
 	grep -m1 "^FAIL  clock arrival at port registers, func.slow" $(TARGET_FAULTS)/late_engine.log
+ifeq ($(GRADE),1g)
+	python3 tests/cases/target_faults.py short $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/short_cluster.def $(SPARE_MIX) lane1
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/short_cluster.def) > $(TARGET_FAULTS)/short_cluster.log 2>&1
+	grep -m1 "^FAIL  spares, lane1 cluster .* short: " $(TARGET_FAULTS)/short_cluster.log
+	python3 tests/cases/target_faults.py untie $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/untied_spare.def lane2
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/untied_spare.def) > $(TARGET_FAULTS)/untied_spare.log 2>&1
+	grep -m1 "^FAIL  spares tied, engine .* 1 not on their own cluster's tie cells" $(TARGET_FAULTS)/untied_spare.log
+	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/crowded.def fakeregfile_32x46
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/crowded.def) > $(TARGET_FAULTS)/crowded.log 2>&1
+	grep -m1 "^FAIL  engine utilization (cells and macros / core) .* at most $(SPARE_UTILIZATION_MAX)%" $(TARGET_FAULTS)/crowded.log
+endif
 	@echo "own-targets-faults: each check failed on its bad input"
 
 # worst setup paths into the recursion loops at SS, base and ECO revisions

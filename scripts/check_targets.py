@@ -3,9 +3,13 @@ import argparse
 import csv
 import gzip
 import json
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
+
+import spares
 
 UTILIZATION_TARGET = 54.0
 UTILIZATION_MAX = 56.0
@@ -170,9 +174,9 @@ def netlist_cells(path):
     return cells
 
 
-def utilization(engine, sizes):
+def utilization(engine, sizes, maximum=UTILIZATION_MAX, with_spares=False):
     target = "engine utilization (cells and macros / core)"
-    cell_area = macro_area = 0.0
+    cell_area = macro_area = spare_area = 0.0
     for name, (master, placed) in engine.components.items():
         if master.startswith(("FILLER", "DECAP")):
             continue
@@ -183,15 +187,20 @@ def utilization(engine, sizes):
             macro_area += sizes[master]
         else:
             cell_area += sizes[master]
+        if name.startswith("spare_"):
+            spare_area += sizes[master]
     x0, y0, x1, y1 = engine.core()
     core_area = (x1 - x0) * (y1 - y0)
     share = 100.0 * (cell_area + macro_area) / core_area
-    measured = (f"{share:.1f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {core_area:.0f} um2); "
-                f"target {UTILIZATION_TARGET:.0f}%, at most {UTILIZATION_MAX:.0f}%")
+    digits = 2 if with_spares else 1
+    measured = (f"{share:.{digits}f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {core_area:.0f} um2); "
+                f"target {UTILIZATION_TARGET:.0f}%, at most {maximum:g}%")
+    if with_spares:
+        measured += f"; spares {spare_area:.0f} um2, {100.0 * spare_area / core_area:.2f} points"
     reason = (f"{cell_area + macro_area - UTILIZATION_TARGET / 100 * core_area:.0f} um2 of cells over what the core "
-              f"was sized for at {UTILIZATION_TARGET:.0f}%, past the {UTILIZATION_MAX - UTILIZATION_TARGET:.0f} points "
+              f"was sized for at {UTILIZATION_TARGET:.0f}%, past the {maximum - UTILIZATION_TARGET:g} points "
               f"left for repair and the clock tree")
-    result(target, measured, share <= UTILIZATION_MAX, reason)
+    result(target, measured, share <= maximum, reason)
 
 
 def slvt(top_netlist, engine_netlist, engines):
@@ -328,6 +337,58 @@ def clock_arrival(flat_dir, sessions, skew_max):
                   f"mean {sum(times) / len(times):6.1f}  max {max(times):6.1f} ps  skew {max(times) - min(times):5.1f} ps")
 
 
+def by_type(counts):
+    return "  ".join(f"{spares.short(master)} {count}" for master, count in sorted(counts.items()))
+
+
+def spare_cells(engine, top, mix):
+    for level, found in (("engine", engine), ("top", top)):
+        result(f"spare names, {level}", f"{len(found.cells)} spares and {len(found.ties)} tie cells, "
+               f"{len(found.misnamed)} off the naming, cluster or type rules", not found.misnamed, spares.listed(found.misnamed))
+
+    for cluster in spares.LANE_CLUSTERS:
+        counts = Counter(master for where, master in engine.cells.values() if where == cluster)
+        missing = []
+        for master, (cone, _) in sorted(mix.items()):
+            needed = math.ceil(1.5 * cone)
+            if counts[master] < needed:
+                missing.append(f"{spares.short(master)} {counts[master]} of {needed}")
+        measured = (f"{sum(counts.values())} cells, short: {', '.join(missing)}" if missing else
+                    f"{sum(counts.values())} cells, each of {len(mix)} types at least 1.5 x the cone")
+        result(f"spares, {cluster} cluster", measured, not missing)
+
+    reserve = Counter(master for where, master in engine.cells.values() if where.startswith(spares.GRID))
+    groups = {where for where, _ in engine.cells.values() if where.startswith(spares.GRID)}
+    lacking = [what for what, present in (("grid groups", groups), ("buffers", reserve[spares.BUFFER]),
+                                          ("spare flops", reserve[spares.FLOP])) if not present]
+    total = sum(reserve.values())
+    result("spares, engine general reserve",
+           f"{total} cells in {len(groups)} grid groups, {reserve[spares.BUFFER]} buffers, {reserve[spares.FLOP]} flops",
+           not lacking, f"no {' and no '.join(lacking)}")
+    if reserve:
+        print(f"      {by_type(reserve)}")
+
+    regions = Counter()
+    for where, _ in top.cells.values():
+        regions[where.rstrip("0123456789")] += 1
+    empty = [region for region in spares.TOP_REGIONS if not regions[region]]
+    top_total = sum(regions.values())
+    measured = (", ".join(f"{region} {regions[region]}" for region in spares.TOP_REGIONS)
+                + f"; {top_total} cells, engine reserve {total}")
+    reason = f"no spares in {' '.join(empty)}" if empty else "the top's reserve must be smaller than the engine's"
+    result("spares, top reserve by region", measured, not empty and top_total < total, reason)
+
+    for level, found in (("engine", engine), ("top", top)):
+        untied = found.untied()
+        result(f"spares tied, {level}", f"{len(found.cells)} spares, {len(untied)} not on their own cluster's tie cells",
+               found.cells and not untied, spares.listed(untied) if untied else "no spares")
+
+    for level, found in (("engine", engine), ("top", top)):
+        flops, faults = found.flop_faults()
+        result(f"spare flops on the clock tree and in a chain, {level}",
+               f"{len(flops)} flops, {len(faults)} not", not faults, spares.listed(faults, 3))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
@@ -341,6 +402,8 @@ def main():
     parser.add_argument("--configurations", nargs=2, default=["engine", "demapper"],
                         help="sign-off configurations of the engine and the top, whose reports give the drops")
     parser.add_argument("--skew-max", type=float, default=SKEW_MAX_PS)
+    parser.add_argument("--spares", help="spare mix table; checks the spare cells of both levels")
+    parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX)
     args = parser.parse_args()
     CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
@@ -352,13 +415,24 @@ def main():
         top = Def(args.top_def)
         for netlist in (args.engine_netlist, args.top_netlist):
             opened(netlist).close()
+        if args.spares:
+            mix = spares.read_mix(args.spares)
+            pins = spares.cell_pins(lefs[:2])
+            engine_spares = spares.Spares(spares.Connectivity(args.engine_def), pins, spares.engine_cluster)
+            top_spares = spares.Spares(spares.Connectivity(args.top_def), pins, spares.top_cluster)
     except FileNotFoundError as missing:
         print(f"FAIL  missing file {missing}")
         print("TARGETS FAIL: a check could not run")
         return 1
+    except ValueError as error:
+        print(f"FAIL  spare mix not read: {error}")
+        print("TARGETS FAIL: a check could not run")
+        return 1
     engines = sum(master == "engine" for master, _ in top.components.values())
 
-    utilization(engine, sizes)
+    utilization(engine, sizes, args.utilization_max, bool(args.spares))
+    if args.spares:
+        spare_cells(engine_spares, top_spares, mix)
     slvt(args.top_netlist, args.engine_netlist, engines)
     channels(top, engine)
     pin_sides(top)

@@ -3,7 +3,10 @@ import argparse
 import hashlib
 import re
 import sys
+from collections import Counter
 from pathlib import Path
+
+import spares
 
 GATES_PLANNED = 120
 GATES_MAX = 180
@@ -63,11 +66,13 @@ class Layout:
             direction = re.search(r"\+ DIRECTION (\w+)", statement)
             self.pins[statement.split()[1]] = direction.group(1) if direction else None
         self.clock_cells = set()
+        self.clock_nets = {}
         clock_pins = {}
         for statement in statements(path, "NETS"):
             head = statement.split(" + ROUTED")[0]
             if "+ USE CLOCK" not in head:
                 continue
+            self.clock_nets[statement.split()[1]] = frozenset(CONNECTION.findall(head))
             for inst, _pin in CONNECTION.findall(head):
                 if inst != "PIN":
                     inst = inst.replace("\\", "")
@@ -87,6 +92,89 @@ def compare_cells(target, names, base, eco):
     result(target, f"{len(names)} cells, {len(changed)} changed", not changed, detail)
 
 
+def pin_shapes(path):
+    """Each PINS statement of a DEF whole, shapes and places included."""
+    shapes = {}
+    inside = False
+    words = []
+    with open(path) as text:
+        for line in text:
+            if line.startswith("PINS "):
+                inside = True
+            elif line.startswith("END PINS"):
+                return shapes
+            elif inside:
+                words.append(line.strip())
+                if line.rstrip().endswith(";"):
+                    shapes[words[0].split()[1]] = " ".join(words)
+                    words = []
+    raise ValueError(f"{path}: no complete PINS section")
+
+
+def unchanged_cells(base, eco):
+    added = sorted(set(eco.cells) - set(base.cells))
+    removed = sorted(set(base.cells) - set(eco.cells))
+    result("cells added or removed (none)", f"{len(added)} added, {len(removed)} removed, fill and tie included",
+           not (added or removed), spares.listed([f"+{name}" for name in added] + [f"-{name}" for name in removed]))
+
+    changed = []
+    for name in sorted(set(base.cells) & set(eco.cells)):
+        (master, _, x, y, orient), (eco_master, _, eco_x, eco_y, eco_orient) = base.cells[name], eco.cells[name]
+        if (master, x, y, orient) != (eco_master, eco_x, eco_y, eco_orient):
+            changed.append(f"{name} {spares.short(master)} ({x} {y}) {orient} to "
+                           f"{spares.short(eco_master)} ({eco_x} {eco_y}) {eco_orient}")
+    result("cells moved, turned or resized (none)", f"{len(changed)} of {len(base.cells)}", not changed,
+           spares.listed(changed, 3))
+
+
+def unchanged_pins(base_path, eco_path):
+    base, eco = pin_shapes(base_path), pin_shapes(eco_path)
+    changed = sorted(name for name in set(base) | set(eco) if base.get(name) != eco.get(name))
+    result("engine pin shapes unchanged", f"{len(eco)} pins, {len(changed)} changed", not changed,
+           spares.listed(changed))
+
+
+def unchanged_clock_nets(base, eco):
+    changed = sorted(net for net in set(base.clock_nets) | set(eco.clock_nets)
+                     if base.clock_nets.get(net) != eco.clock_nets.get(net))
+    result("clock nets' connections unchanged", f"{len(base.clock_nets)} nets, {len(changed)} changed", not changed,
+           spares.listed(changed))
+
+
+def used_spares(path, platform):
+    pins = spares.cell_pins([f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef"])
+    found = spares.Spares(spares.Connectivity(path), pins, spares.engine_cluster)
+    used, loose, unwired = {}, [], []
+    for name in sorted(found.cells):
+        kind, problems = found.state(name)
+        if kind == "used":
+            used[name] = found.cells[name]
+            if problems:
+                unwired.append(f"{name} {', '.join(problems)}")
+        elif kind == "loose":
+            loose.append(f"{name} {', '.join(problems)}")
+
+    clusters = Counter(cluster for cluster, _ in used.values())
+    idle = [cluster for cluster in spares.LANE_CLUSTERS if not clusters[cluster]]
+    result("used spares in every lane cluster",
+           ", ".join(f"{cluster} {clusters[cluster]}" for cluster in spares.LANE_CLUSTERS)
+           + f"; {sum(clusters.values())} used in all", not idle, f"none used in {' '.join(idle)}")
+    for cluster in sorted(clusters):
+        counts = Counter(master for where, master in used.values() if where == cluster)
+        print(f"      {cluster:<8} " + "  ".join(f"{spares.short(master)} {count}" for master, count in sorted(counts.items())))
+
+    outside = [f"{name} {spares.short(master)}" for name, (cluster, master) in used.items()
+               if cluster not in spares.LANE_CLUSTERS
+               and not (cluster.startswith(spares.GRID) and master in spares.RESERVE_BUFFERS)]
+    result("used spares outside the lanes: reserve buffers",
+           f"{sum(cluster not in spares.LANE_CLUSTERS for cluster, _ in used.values())} used, {len(outside)} not",
+           not outside, spares.listed(outside))
+    result("used spares wired", f"{len(used)} used, {len(unwired)} with an open pin", not unwired,
+           spares.listed(unwired, 3))
+    result("unused spares still tied", f"{len(found.cells) - len(used)} unused, {len(loose)} not tied",
+           found.cells and not loose, spares.listed(loose, 3) if loose else "no spares")
+
+
 def main():
     parser = argparse.ArgumentParser(description="ECO targets that sign-off does not measure")
     parser.add_argument("--base-engine", required=True)
@@ -94,28 +182,40 @@ def main():
     parser.add_argument("--base-top", required=True)
     parser.add_argument("--eco-top", required=True)
     parser.add_argument("--macros", required=True, help="macro masters, space separated")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="an ECO on spares: no cell added, removed or moved, the change in wires and vias")
+    parser.add_argument("--platform", help="platform directory, whose cell LEF gives the spares' pins")
     options = parser.parse_args()
+    if options.metal_only and not options.platform:
+        parser.error("--metal-only needs --platform")
 
     base = Layout(options.base_engine)
     eco = Layout(options.eco_engine)
     base_logic = base.logic()
     eco_logic = eco.logic()
 
-    added = sorted(set(eco_logic) - set(base_logic))
-    removed = sorted(set(base_logic) - set(eco_logic))
-    result(f"gates added (about {GATES_PLANNED}, at most {GATES_MAX})",
-           f"{len(added)} added, {len(removed)} removed", 0 < len(added) <= GATES_MAX)
+    if options.metal_only:
+        unchanged_cells(base, eco)
+    else:
+        added = sorted(set(eco_logic) - set(base_logic))
+        removed = sorted(set(base_logic) - set(eco_logic))
+        result(f"gates added (about {GATES_PLANNED}, at most {GATES_MAX})",
+               f"{len(added)} added, {len(removed)} removed", 0 < len(added) <= GATES_MAX)
 
-    moved = [name for name in base_logic if name in eco_logic and base_logic[name][2:] != eco_logic[name][2:]]
-    result(f"existing cells moved (at most {MOVED_MAX})", f"{len(moved)}", len(moved) <= MOVED_MAX)
+        moved = [name for name in base_logic if name in eco_logic and base_logic[name][2:] != eco_logic[name][2:]]
+        result(f"existing cells moved (at most {MOVED_MAX})", f"{len(moved)}", len(moved) <= MOVED_MAX)
 
     new_ports = sorted(set(eco.pins) - set(base.pins))
     lost_ports = sorted(set(base.pins) - set(eco.pins))
     turned = sorted(port for port in set(base.pins) & set(eco.pins) if base.pins[port] != eco.pins[port])
     result("engine ports unchanged", f"{len(eco.pins)} ports, {len(new_ports)} new, {len(lost_ports)} lost, {len(turned)} turned",
            not (new_ports or lost_ports or turned), " ".join(new_ports + lost_ports + turned)[:200])
+    if options.metal_only:
+        unchanged_pins(options.base_engine, options.eco_engine)
 
     compare_cells("clock-tree cells unchanged", base.clock_cells | eco.clock_cells, base, eco)
+    if options.metal_only:
+        unchanged_clock_nets(base, eco)
     macros = set(options.macros.split())
     compare_cells("macros unchanged", {name for name, cell in {**base.cells, **eco.cells}.items() if cell[0] in macros},
                   base, eco)
@@ -124,6 +224,9 @@ def main():
     for path in (options.base_top, options.eco_top):
         digests.append(hashlib.sha256(Path(path).read_bytes()).hexdigest())
     result("top DEF unchanged", f"sha256 {digests[0][:12]} against {digests[1][:12]}", digests[0] == digests[1])
+
+    if options.metal_only:
+        used_spares(options.eco_engine, options.platform)
 
     if failures:
         print(f"ECO TARGETS FAIL: {len(failures)} missed")

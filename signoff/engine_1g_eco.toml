@@ -6,10 +6,11 @@ synth = "build/1g/eco/engine/synth/engine.v"
 def = "build/1g/eco/engine/final/engine.def"
 gds = "build/1g/eco/engine/final/engine.gds"
 
-# against the routed base
+# against the routed base: a metal-only change on its spares, with M5 and V4 held
 [frozen]
 start = "build/1g/engine/final/engine.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M5", "V4"]
 
 [[mode]]
 name = "func"

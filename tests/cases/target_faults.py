@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -92,6 +93,81 @@ def late_engine(source, target, level, late_ps):
         (out / path.name).write_text("\n".join(rows))
 
 
+def spare_lines(lines, cluster):
+    spare = re.compile(rf"^\s*- (spare_{cluster}_\d+) (\S+) ")
+    return [(number, match.group(1), match.group(2)) for number, line in enumerate(lines)
+            for match in [spare.match(line)] if match]
+
+
+def cut_connections(lines, names):
+    token = re.compile(r"\( (?:" + "|".join(re.escape(name) for name in names) + r") \S+ \) ?")
+    inside = False
+    for number, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside and "(" in line:
+            lines[number] = token.sub("", line)
+
+
+def short_cluster(source, target, mix, cluster):
+    """Take out of one lane cluster the spares of its first type in the mix until one is missing."""
+    lines = open(source).read().split("\n")
+    cones = {}
+    for line in open(mix):
+        fields = line.rstrip("\n").split("\t")
+        if not line.startswith("#") and fields[0] != "type" and len(fields) > 2 and int(fields[1]) > 0:
+            cones[fields[0]] = int(fields[1])
+    master = sorted(cones)[0]
+    found = [(number, name) for number, name, cell in spare_lines(lines, cluster) if cell == master]
+    extra = len(found) - math.ceil(1.5 * cones[master]) + 1
+    if extra < 1:
+        sys.exit(f"{source}: {cluster} is already short of {master}")
+    taken = found[-extra:]
+    cut_connections(lines, [name for _, name in taken])
+    for number, _ in reversed(taken):
+        del lines[number]
+    open(target, "w").write("\n".join(lines))
+    print(f"{cluster}: {extra} of {len(found)} {master} taken out")
+
+
+def untie_spare(source, target, cluster):
+    """Move the first input of one spare from its tie net onto the first other net."""
+    lines = open(source).read().split("\n")
+    names = {name for _, name, cell in spare_lines(lines, cluster) if not cell.startswith("SDF")}
+    tie_net = re.compile(rf"^\s*- spare_{cluster}_tie\d+ ")
+    inside = False
+    moved = other = None
+    for number, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            break
+        elif inside and moved is None and tie_net.match(line):
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                if inst in names:
+                    moved = f"( {inst} {pin} )"
+                    lines[number] = line.replace(moved + " ", "", 1)
+                    break
+        elif inside and other is None and re.match(r"^\s*- (?!spare_)\S+ \(", line):
+            other = number
+    if moved is None or other is None:
+        sys.exit(f"{source}: no tied spare input in {cluster}")
+    net = lines[other].split()[1]
+    lines[other] = lines[other].replace(f"- {net} ", f"- {net} {moved} ", 1)
+    open(target, "w").write("\n".join(lines))
+    print(f"{moved} moved onto {net}")
+
+
+def crowd(source, target, master):
+    """Add one macro to the components."""
+    lines = open(source).read().split("\n")
+    end = next(number for number, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    lines.insert(end, f"    - fault_crowd {master} + FIXED ( 0 0 ) N ;")
+    open(target, "w").write("\n".join(lines))
+
+
 if __name__ == "__main__":
     kind = sys.argv[1]
     if kind == "move":
@@ -104,5 +180,11 @@ if __name__ == "__main__":
         late_engine(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     elif kind == "unannotated":
         drop_nets(sys.argv[2], sys.argv[3], int(sys.argv[4]))
+    elif kind == "short":
+        short_cluster(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
+    elif kind == "untie":
+        untie_spare(sys.argv[2], sys.argv[3], sys.argv[4])
+    elif kind == "crowd":
+        crowd(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
         sys.exit(f"unknown fault {kind}")
