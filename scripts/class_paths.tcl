@@ -22,6 +22,12 @@ if {$placed} {
 } else {
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+    # The timer sees the extracted wires only once they are read back as SPEF.
+    # Without them the routed readings came out up to 48 ps early at the
+    # top's ports.
+    write_spef $report.spef
+    read_spef $report.spef
 }
 
 # path classes by endpoint, first match wins
