@@ -23,7 +23,12 @@ estimate_parasitics -global_routing
 source flow/1g/demapper_port_clocks.tcl
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+
+# Hold is repaired on global routes, 20 ps clear. With 10 ps, a control
+# register input missed hold at FF by 0.8 ps in sign-off once the spares
+# were placed, as the detailed wiring of the ctrl_clk tree came later than
+# its estimate.
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/7_groute_congestion.rpt
