@@ -9,6 +9,9 @@ Cases DR20 to DR23 were found on a reading, against the requirements and the pla
 The same reading found these to hold: both loops equal the frozen RTL by the modular identity, with the reference taken from the RTL freeze and registers paired; the ECO's arithmetic fits its widths; the ECO's cone copy matches 119 gates added, 72 removed and none moved; the grid derivation's currents, resistances and 4.25 mV total recompute; and every README figure traces to a run record.
 Cases DR24 to DR27 were found on a reading of the plan for the 1 GHz speed grade, its locked limits and release 1.0.1.
 That reading found these to hold: the absolute port budgets, the 111 ps and 222 ps lost on the port paths, the scaled macro power, the throughput goal and the locked limits agree with the plan, static IR drop should rise only slightly, and utilization may reach about 56% in the release 1.0 outline if cells are upsized.
+Cases DR28 to DR32 were found on a reading of the plan for spare cells in the 1 GHz base and a metal-only ECO on them, together with sign-off's frozen checks and the released ECO record and configuration.
+That reading left two questions to the layout, since it read none: whether the clusters have the sites and pin access for the mapped cone, and the cone's setup and hold at 1 GHz on spares.
+The layout answers both in the Daisywheel-SDM Specification, section Metal-only change at 1 GHz.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -155,3 +158,28 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - medium
      - Each is derived again in the specification's section Speed grade at 1 GHz: 1,000 ps, 90 ps and 25 ps, with the engine budget at 600 ps.
      - ``make check-targets-1g`` with the 90 ps skew bound, ``make own-targets-faults-1g``
+   * - DR28
+     - The changed nets are routed incrementally on the routed database, as the 900 MHz ECO does (379 nets routed again). The router then moves neighbouring wires and clock trunks whatever their wire type, so M4 and M5 change and a frozen check that holds them fails. A hold miss from a moved neighbour (the 900 MHz ECO engine has +7.0 ps at FF) could only be mended with reserve buffers, which a rule of cluster cells alone forbids.
+     - high
+     - The changed nets are routed in a session of their own, started from the cut layout with every other net made special and held, and their wiring is spliced into the base. M5 and V4 are held, chosen from trial routes with M3, M4 and M5 as the top layer. Buffers and inverters of the general reserve may mend hold, and this change needs none.
+     - whole sign-off run of ``engine_1g_eco`` with the base layers and M5 and V4 in its frozen table; the layer count of ``make eco-engine-1g`` (M1 to M4 and V1 to V3 changed, V4 and M5 held); ``make eco-trial-1g``
+   * - DR29
+     - With its frozen table keeping only ports, pins, pin order, outline and clock tree, ``engine_1g_eco`` would pass an ECO that adds cells as metal-only. The ECO targets check requires between 1 and 180 added gates, so a correct metal-only ECO fails it.
+     - medium
+     - The frozen table of ``engine_1g_eco`` also holds the base layers and M5 and V4. The targets check has a metal-only mode for the 1 GHz grade alone: no cell added, removed, moved, turned or resized, pin shapes and clock nets unchanged, used spares in every lane cluster and only reserve buffers and inverters outside them, and every unused spare tied. The 900 MHz ECO keeps its gate count targets.
+     - whole sign-off run of ``engine_1g_eco``; ``make eco-targets-1g``; ``make eco-targets-fault-1g`` (one buffer added and one spare moved a site, tests/cases/eco_metal_fault.awk, and the base taken as its own ECO, with no spare used)
+   * - DR30
+     - Spare flops kept out of the chains are unscanned flops in a full-scan design, and the first change that uses one breaks the rule that a new flop joins an existing chain.
+     - medium
+     - The seven spare flops are scan flops with ``CLK`` on ``clk``, ``SE`` on ``scan_en`` and ``D`` tied low, stitched into the engine's two chains by location. They are made ``dont_touch`` only after the clock tree is built, because the tree builder stops at a flop that it may not change.
+     - ``make scan-flush-1g`` on the final 1 GHz netlists, with the spare flops in both engine chains; the spare-flop check of ``make check-targets-1g`` (clock net, scan enable, ``SI`` and ``QN`` in a chain)
+   * - DR31
+     - About 415 spares at 0.13 to 0.15 um2 add about 0.35 points, not 0.2, to the engine's 54.15% on its 17,127 um2 core.
+     - medium
+     - The engine must still read 54% from its routed DEF, below 54.5%, in the released outline. Area recovery on paths with slack freed no area, so the general reserve was sized to fit, on a 22 um grid of 19 groups. The engine's spares are 417 cells with their ties, 40.2 um2, and the routed engine reads 54.43% in the targets check (54.32% in sign-off's report).
+     - ``make check-targets-1g`` with the spare table and the 54.5% bound, and its fault cases in ``make own-targets-faults-1g`` (a cluster short of a type, an untied spare, a crowded core); whole sign-off run of ``engine_1g`` with the spares (pass, setup +102.9 ps at SS, hold +5.5 ps at FF, IR drop 0.89%)
+   * - DR32
+     - Spares at the top cannot be used by this ECO, which keeps the top unchanged, and they force the top with the grade's thinnest margins (+3.9 ps hold at FF, 35.9 ps port-register skew against 50 ps) to be closed again.
+     - low
+     - No change of plan. The top is placed and routed again in any case, because the engine's timing models change, and once its masks are released it can take later fixes only on spares. Its reserve is 11 groups of 77 spares without flops, smaller than the engine's reserve of 140.
+     - whole sign-off run of ``demapper_1g``; ``make flat-timing-1g``; the top-reserve check of ``make check-targets-1g``

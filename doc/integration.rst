@@ -311,3 +311,153 @@ crossing                    setup, SS (ps)  hold, SS (ps)   setup, FF (ps)  hold
 
 The read-back of the 1 GHz base views gives a worst setup slack at SS of 90.9 ps for the engine and 59.1 ps for the top, and a hold slack at FF of 6.6 ps and 2.8 ps.
 Sign-off's whole runs read 95.2 ps and 61.3 ps in setup, and 7.2 ps and 3.9 ps in hold, on its own extraction, so the hand-off's router extraction is on the safe side at this grade in both setup and hold.
+
+Spare cells of the 1 GHz grade
+==============================
+
+The 1 GHz base levels ``engine_1g`` and ``demapper_1g`` carry spare cells, so that a fix after their base layers are released can be made in metal and via layers alone.
+The 1 GHz ECO revision is such a change, and the 900 MHz levels carry no spares.
+The reasons for the mix and the sizing are given in the Daisywheel-SDM Specification, section Spare cells at 1 GHz.
+
+Every spare is a drive-strength-1 LVT cell (``BUFx2``, ``AND2x2``, ``OR2x2`` and ``MAJx2`` where the kit has no x1) and is fixed in place and ``dont_touch``.
+Its inputs are tied low by ``TIELOx1`` cells of its own group, and its outputs are open.
+A spare is named ``spare_GROUP_N`` and a tie ``spare_GROUP_tieN``, and the group gives the kind.
+
+==========================  ============  ==============================================================
+groups                      level         content of each group
+==========================  ============  ==============================================================
+``lane0`` to ``lane2``      ``engine``    the lane's cluster for the scaling cone, 75 spares of twelve
+                                          types and 11 ties
+``grid0`` to ``grid18``     ``engine``    two ``BUFx2``, an ``INVx1``, ``NAND2x1``, ``NOR2x1``,
+                                          ``AOI21x1`` and ``OAI21x1``, a tie, and in every third group a
+                                          ``SDFHx1`` scan flop
+``ingress0`` to             ``demapper``  the same seven cells and a tie, without a flop
+``egress4``
+==========================  ============  ==============================================================
+
+The lane clusters lie beside their lanes' ``llr_high`` registers, and the ``grid`` groups on a 22 um grid over the engine's rows, away from the macros.
+The top's groups are spread along its ingress, dispatch, table-store and egress units, one for every thousand of a unit's cells and at least two.
+
+The tables below list every group with its box and its count of each type.
+They were printed by ``scripts/spare_list.py`` from the routed DEFs of the build of this release::
+
+    python3 scripts/spare_list.py build/1g/engine/final/engine.def --lef PLATFORM/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    python3 scripts/spare_list.py build/1g/demapper/final/demapper.def --lef PLATFORM/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+``PLATFORM`` is the kit's platform folder, ``PLATFORM_DIR`` in the make files.
+Boxes are in the level's own coordinates, from the lower left corner of its die, and span the cells' outlines.
+The engines of the east pair are mirrored in the strip, so their boxes are mirrored with them.
+The ECO revision leaves every box as it is.
+
+======  ==============  ==============  =====  =====  =======  ======  ======  =====  ======  =======  =======  =======  =====  ====  ======  =======  =====
+group   x (um)          y (um)          INVx1  BUFx2  NAND2x1  NOR2x1  AND2x2  OR2x2  XOR2x1  XNOR2x1  AOI21x1  OAI21x1  MAJx2  FAx1  SDFHx1  TIELOx1  cells
+======  ==============  ==============  =====  =====  =======  ======  ======  =====  ======  =======  =======  =======  =====  ====  ======  =======  =====
+lane0   89.5 to 94.2    78.6 to 82.1    14     1      1        14      5       5      1       1        14       1        9      9     0       11       86
+lane1   100.7 to 105.7  74.2 to 78.0    14     1      1        14      5       5      1       1        14       1        9      9     0       11       86
+lane2   118.9 to 124.3  90.2 to 94.0    14     1      1        14      5       5      1       1        14       1        9      9     0       11       86
+grid0   55.9 to 58.8    11.3 to 12.4    1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid1   77.9 to 80.7    11.6 to 12.4    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid2   56.0 to 58.7    34.0 to 34.8    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid3   78.1 to 80.6    34.0 to 34.6    1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid4   12.1 to 14.7    55.9 to 56.4    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid5   33.9 to 36.7    55.6 to 56.7    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid6   56.1 to 58.8    55.6 to 56.4    1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid7   78.0 to 80.7    55.9 to 56.4    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid8   122.1 to 124.7  55.9 to 56.4    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid9   12.1 to 14.7    78.0 to 78.6    1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid10  34.2 to 36.7    77.8 to 78.6    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid11  55.7 to 58.7    77.8 to 78.8    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid12  78.1 to 81.2    78.0 to 78.8    1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid13  122.1 to 124.7  77.8 to 78.6    1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid14  34.0 to 36.7    99.6 to 100.4   1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid15  100.0 to 102.7  99.6 to 100.4   1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+grid16  122.1 to 124.7  99.9 to 100.4   1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid17  33.9 to 37.0    121.8 to 122.3  1      2      1        1       0       0      0       0        1        1        0      0     0       1        8
+grid18  122.1 to 124.7  121.8 to 122.6  1      2      1        1       0       0      0       0        1        1        0      0     1       1        9
+all                                     61     41     22       61      15      15     3       3        61       22       27     27    7       52       417
+======  ==============  ==============  =====  =====  =======  ======  ======  =====  ======  =======  =======  =======  =====  ====  ======  =======  =====
+
+The engine holds 417 spare cells with their ties, which take 40.2 um2.
+
+===========  ==============  ==============  =====  =====  =======  ======  =======  =======  =======  =====
+group        x (um)          y (um)          INVx1  BUFx2  NAND2x1  NOR2x1  AOI21x1  OAI21x1  TIELOx1  cells
+===========  ==============  ==============  =====  =====  =======  ======  =======  =======  =======  =====
+ingress0     291.8 to 294.5  128.2 to 129.3  1      2      1        1       1        1        1        8
+ingress1     346.1 to 349.2  125.5 to 126.4  1      2      1        1       1        1        1        8
+dispatch0    278.6 to 281.3  110.7 to 111.5  1      2      1        1       1        1        1        8
+dispatch1    434.1 to 436.7  58.9 to 59.7    1      2      1        1       1        1        1        8
+tablestore0  326.0 to 328.2  92.9 to 94.2    1      2      1        1       1        1        1        8
+tablestore1  425.0 to 428.5  54.3 to 55.1    1      2      1        1       1        1        1        8
+egress0      312.3 to 314.9  21.6 to 22.7    1      2      1        1       1        1        1        8
+egress1      352.7 to 355.5  16.5 to 17.3    1      2      1        1       1        1        1        8
+egress2      379.2 to 381.9  76.4 to 77.5    1      2      1        1       1        1        1        8
+egress3      382.5 to 385.4  76.4 to 77.2    1      2      1        1       1        1        1        8
+egress4      407.6 to 410.5  29.7 to 30.8    1      2      1        1       1        1        1        8
+all                                          11     22     11       11      11       11       11       88
+===========  ==============  ==============  =====  =====  =======  ======  =======  =======  =======  =====
+
+The top holds 88 spare cells with their ties, which take 7.1 um2.
+
+Taking a spare into use
+-----------------------
+
+A change on spares is mapped onto the spare types first, and each mapped gate is then given a spare of its type, as the 1 GHz ECO revision does for the scaling of the high-bit LLRs.
+``make eco-engine-1g`` runs the stages below on the routed ``engine_1g`` database, with the files of each stage in ``build/1g/eco/engine/``.
+
+============  ===========================================================================================
+stage         what it does
+============  ===========================================================================================
+plan          gives each gate of the lane's mapped cone the free spare of its type in the lane's cluster
+              that is nearest to the registers at the ends of the gate's paths, and writes the
+              connections, the cuts and the nets to route again (``scripts/spare_eco.py plan``)
+connect       moves each pin of the plan from its old net to its new one in the base database
+              (``flow/1g/engine_eco.tcl``)
+cut           takes off the wiring by which an old net still reaches a pin that left it, and clears the
+              nets that are routed again whole (``scripts/spare_eco.py cut``)
+route         routes the new and cleared nets and the branches in a session of its own, with every other
+              net held (``flow/1g/engine_eco_route.tcl``)
+splice        puts the wiring of that session into the cut layout (``scripts/spare_eco.py splice``)
+final         checks placement, routing rules and antennas without any repair, writes the final
+              database and reports timing through the used spares (``flow/1g/engine_eco_final.tcl``)
+layers        counts the shapes that each layer gains and loses against the base
+              (``scripts/spare_eco.py layers``, ``layers.txt``)
+============  ===========================================================================================
+
+A used spare's inputs leave their tie net, whose wiring still runs past them.
+Every tie net of a cluster that gives up spares is therefore routed again whole, so the tie pins are cut off the old wiring and reached anew.
+A net of the base that loses or gains pins is routed again whole where all its wiring lies on M1 to M4.
+Otherwise it keeps its wiring, and the new pins join it by a branch from its pin nearest the cluster.
+The old cone's gates stay in place, cut from the registers that they drove.
+If the router finds a spare's pin or a branch's start shut in by held wiring, that pin is left out of the next plan, for up to four tries (``ECO_TRIES``).
+While the base was routed, M2 was kept clear over the outputs of the lane clusters' spares, but not over the reserve's, so a reserve spare is the more likely to need another try.
+
+The change may use M1 to M4 and V1 to V3 (``ECO_TOP_LAYER``, M4 by default).
+M5 and V4 are held, and sign-off's frozen check of ``engine_1g_eco`` compares them and the base layers with the routed ``engine_1g`` (``signoff/engine_1g_eco.toml``).
+A later change that needs M5 must open it in both places and costs two more masks.
+``make eco-trial-1g`` runs the same stages into ``build/1g/eco/trial/`` with M5 open and prints the layers that the trial changed, so that a change's layers can be seen before it is made.
+``make eco-targets-1g`` then checks that no cell was added, removed, moved or resized and that the unused spares are still tied (the Daisywheel-SDM Specification, section Metal-only change at 1 GHz).
+Outside the lane clusters it accepts only the reserve's buffers and inverters, which are meant for hold fixes, so a later fix that takes other cells of the reserve must widen that check.
+
+The ECO revision of this release uses 45 spares in each lane's cluster, 135 in all, and none of the reserve.
+Its layer count on the build of this release is below.
+
+=======  ==============  ==============  ========
+layer    shapes added    shapes removed  state
+=======  ==============  ==============  ========
+M1       450             325             changed
+V1       450             325             changed
+M2       2,049           1,433           changed
+V2       817             507             changed
+M3       3,535           1,369           changed
+V3       1,415           306             changed
+M4       2,203           540             changed
+V4       0               0               held
+M5       0               0               held
+=======  ==============  ==============  ========
+
+The seven spare flops of the reserve are already on ``clk``, with ``SE`` on ``scan_en``, and in the engine's chains.
+A change that uses one connects its ``D`` pin and adds loads to its ``QN`` net, which still drives the next stage of its chain, so the chains need no change.
+An unused spare flop has ``D`` tied low and captures 0.
+With the spare flops the 1 GHz engine's chains 0 and 1 hold 2,474 flops each, three and four of them spares.
+Both lengths are even, so unlike the 900 MHz engine's chain 0, neither engine chain of the 1 GHz grade inverts its data at ``scan_out``.
+The top has no spare flops.

@@ -748,6 +748,7 @@ Speed grade at 1 GHz
 A second speed grade runs ``clk`` at 1 GHz (1.000 ns) and ``ctrl_clk`` at 500 MHz (2.000 ns, high from 0 to 1.000 ns), with scan shift at 100 MHz as before.
 Its function, RTL, outlines, pins, floorplan, corners, uncertainty, derates, SLVT share, utilization, channels, layers and IR-drop shares are the 900 MHz grade's, and it comes in both revisions.
 The design, the constraints and the stage scripts of the 1 GHz grade are its own (``designs/*_1g*.json``, ``constraints/*_1g.sdc``, ``flow/1g/``), so that the 900 MHz grade's layouts are rebuilt exactly as released.
+Its base levels also carry spare cells, and its ECO revision changes only metal and via layers, using those spares (section Late change), while the 900 MHz ECO revision adds and removes cells and may change every layer.
 
 The neighbours' port budgets are absolute times, so the block's share of each port path shrinks by the whole 111 ps, and by 222 ps on AXI4-Lite.
 Every other figure that this specification derives from the period is derived again below.
@@ -828,3 +829,110 @@ The copy is made again whenever a source or a patch changes, and a patch that do
 The testbench needs no patch, because it compares the design with the model.
 The ECO revision has sign-off configurations of its own, with the same limits as the base, whose function checks run on the patched copy (``make function-eco``).
 ``make model-check-eco`` runs the model's self-check on the patched model, and ``make model-check-eco-fault`` runs it on a copy that rounds half down (tests/cases/eco_half_down.sed), which must fail. Both run in CI and in ``make signoff``.
+
+Spare cells at 1 GHz
+--------------------
+
+The 1 GHz grade has no masks yet, and the drive maker's qualification of scaled LLRs is still pending.
+Its base levels ``engine_1g`` and ``demapper_1g`` therefore carry spare cells, so that their base layers can be released first and the scaling added later by a change to metal and via layers alone.
+The 900 MHz revisions are frozen and carry no spares.
+
+A spare is a placed cell whose inputs are tied low and whose outputs are left open.
+Spares come in groups, and a spare is named ``spare_GROUP_N`` after its group (``lane0``, ``grid7``, ``egress3``).
+Each group has ``TIELOx1`` cells of its own, named ``spare_GROUP_tieN``, each of which drives at most 16 inputs of the group's spares.
+Spares, their ties and the tie nets are ``dont_touch``, so the repair steps neither resize nor remove them.
+
+Every spare is a drive-strength-1 LVT cell, or the x2 cell where the kit has no x1 of the function (``BUFx2``, ``AND2x2``, ``OR2x2``, ``MAJx2``).
+A spare costs area and leakage whether or not it is ever used, and the smallest cell of each function keeps that cost low.
+LVT is the flow's default threshold voltage, and SLVT is kept for the critical paths under its 35% share.
+A metal-only change cannot resize a cell, so the drive of a used spare is fixed, and the cone's timing rests on that drive and on the short distance from the clusters to the registers.
+The cone has over 500 ps of setup slack on spares at SS (section Metal-only change at 1 GHz), so drive strength 1 is enough.
+
+Each engine lane has a cluster of spares for the scaling of its three high-bit LLRs, and the engine has a general reserve for other fixes.
+The scaling cone of one lane is the patched clip stage, synthesized onto the twelve logic types of the table below alone (``make spare-cone-1g``) and proved equal to the patched RTL (``make spare-cone-proof-1g``).
+It maps onto 45 cells.
+A lane's cluster holds 1.5 times the cone's count of each type that the cone uses, rounded up, and one cell of each type that it does not use, which comes to 75 spares and 11 ties.
+``make spare-mix-1g`` writes the counts to ``flow/1g/spare_mix.tsv``, which placement reads, and ``make spare-mix-check-1g`` fails if the table no longer matches the mapped cone.
+
+=============  ==============  =================
+type           cone, a lane    cluster, a lane
+=============  ==============  =================
+``INVx1``      9               14
+``BUFx2``      0               1
+``NAND2x1``    0               1
+``NOR2x1``     9               14
+``AND2x2``     3               5
+``OR2x2``      3               5
+``XOR2x1``     0               1
+``XNOR2x1``    0               1
+``AOI21x1``    9               14
+``OAI21x1``    0               1
+``MAJx2``      6               9
+``FAx1``       6               9
+``TIELOx1``                    11
+total          45              86
+=============  ==============  =================
+
+A cluster is a box 4 um wide, centred 4 um from the centre of the lane's ``llr_high`` registers toward its ``high_wide_q`` registers, where the cone starts.
+Its lower edge is set as if the box held its cells at about 60% density, and the cells take free sites row by row upward from there.
+This places each cluster in the low-density area that the clip stage keeps beside its output registers.
+
+The general reserve is a grid of groups with a 22 um pitch over the engine's rows, starting half a pitch in from the lower left corner of the core.
+A point is skipped where its group's 3 by 2 um box leaves the rows or overlaps a macro, its 2 um halo, a fixed cell or a placement blockage, which leaves 19 groups.
+Each group holds two ``BUFx2``, an ``INVx1``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1`` and a ``TIELOx1``, and every third group also a ``SDFHx1`` scan flop.
+The reserve thus holds 140 spares, 7 of them flops, and 19 ties.
+Spare flops have ``CLK`` on ``clk``, ``SE`` on ``scan_en`` and ``D`` tied low, and are stitched into the engine's two chains by location like any other flop, so that full scan holds and a change that uses one need not touch the chains.
+They are made ``dont_touch`` only after the clock tree is built, because the tree builder stops at a flop that it may not change.
+
+The top has a smaller reserve of its own for later fixes at its level, with groups of the same seven cells and a tie and no flops.
+Each of the top's units (ingress, dispatch, table store and egress) gets one group for every thousand of its cells and at least two.
+The unit's cells are split into equal shares from west to east, and each group is placed at the middle cell of its share.
+This gives 11 groups (ingress 2, dispatch 2, table store 2, egress 5), which are 88 cells with their ties and 7.1 um2.
+The metal-only change of this release keeps the top unchanged and uses none of them.
+The top is placed and routed again in any case, because the engine's timing models change.
+
+Spares are created after global placement and before legalization and scan stitching, so that they have sites and the clock tree, the chains, repair and the router see them from the start.
+They are legalized with the logic and then fixed in place.
+While the engine is routed, M2 is kept clear over every output pin of the lane clusters, because wiring over an open output would leave a later change no way onto it.
+The finishing stage removes these obstructions before the final database is written.
+
+Spares count in utilization.
+The engine's spares are 417 cells with their ties and take 40.2 um2, 0.23 points of the 17,127 um2 core.
+The engine must still read 54% from its routed DEF, below 54.5%, with the outline, pins and die area as released.
+Area recovery on paths with slack was tried at margins of 20, 40 and 80 ps and freed no area (the cell area grew by 13 to 46 um2), so the reserve's pitch was chosen from routed builds instead.
+A 16 um grid (25 groups, 46.2 um2 of spares) read 54.48% and a 20 um grid 54.55%, against 54.43% for the 22 um grid (sign-off's report gives 54.32%), so the reading depends on repair as much as on the spares, and the 22 um grid leaves the most margin.
+The release 1.1 engine read 54.24%.
+The project's targets check (``make check-targets-1g``) holds the engine to that bound and checks every cluster's counts against 1.5 times the cone's, the ties of every spare and the clock and chain of every spare flop.
+
+Metal-only change at 1 GHz
+--------------------------
+
+The 1 GHz ECO revision ``engine_1g_eco`` makes the scaling above with spares of the routed ``engine_1g`` base and changes only wires and vias.
+Every cell of the base keeps its master, place and orientation, fill and tie cells included, and no cell is added or removed.
+``demapper_1g_eco`` is the 1 GHz top with the ECO engine, and its own layout is unchanged.
+
+Each gate of a lane's mapped cone takes the free spare of its type in the lane's cluster that is nearest to the registers at the ends of the gate's paths.
+This uses 45 spares a lane and 135 in all, joined by 153 new nets.
+On the build of release 1.2 every gate found a spare in its own lane's cluster, and the change routed with every pin reached on the first try.
+The used spares leave their tie nets, and the ``D`` pins of the ``llr_high`` registers leave the old cone, whose gates stay in place, cut from those pins.
+Unused spares stay tied.
+The tie nets of the lane clusters and the base nets that lose or gain pins are routed again whole where their wiring lies on M1 to M4.
+A net with wiring above M4 keeps it, and its new pins join it by a branch from its pin nearest the cluster.
+
+M5 and V4 are held, and M1 to M4 and V1 to V3 may change, which is seven mask layers.
+The held layers come from trial routes of the change.
+With M2 to M5 open the router used M5 heavily, and with M2 to M3 it left 50 violations and the spliced layout failed the rule checks, so M4 is the lowest top layer on which the change routes clean.
+The sign-off configuration of ``engine_1g_eco`` holds the base layers and M5 and V4 against the routed ``engine_1g``, besides its ports, pins, pin order, outline and clock tree.
+
+On the router's extraction the cone's paths at 1 GHz have about +521 ps of setup slack at SS and +23 ps of hold slack at FF.
+A hold fix would be made only with buffers or inverters of the general reserve, or with longer wires, and this change needs none.
+
+For this revision alone the ECO targets are:
+
+- no cell added, removed, moved, turned or resized,
+- no new port, and every pin shape as in the base,
+- the clock-tree cells and the connections of the clock nets unchanged, and the top's layout unchanged,
+- used spares in every lane cluster, and outside the clusters only the reserve's buffers and inverters,
+- every pin of a used spare connected, and every unused spare still tied.
+
+``make eco-targets-1g`` checks them, and the 900 MHz ECO revision keeps its own targets above.

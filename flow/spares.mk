@@ -9,7 +9,7 @@ SPARE_MIX := flow/1g/spare_mix.tsv
 SPARE_FAULTS := build/spare_mix
 SPARE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-.PHONY: spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault
+.PHONY: spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares
 
 ifeq ($(GRADE),1g)
 
@@ -28,6 +28,12 @@ SPARE_TRACE = python3 scripts/spare_cone.py $(SPARE_CONE_DIR)/llr_combiner.v --l
 
 $(SPARE_CONE_DIR)/cone.json: $(SPARE_CONE_DIR)/llr_combiner.v scripts/spare_cone.py
 	$(SPARE_TRACE)
+
+# routed picture of the ECO engine with its spare groups marked
+$(FLOW_BUILD)/eco/engine/spares.png: $(FLOW_BUILD)/eco/engine/final/engine.gds flow/spare_image.py
+	klayout -zz -r flow/spare_image.py -rd gds=$< -rd layout_def=$(FLOW_BUILD)/eco/engine/final/engine.def -rd png=$@ > $@.log 2>&1
+
+images-spares: $(FLOW_BUILD)/eco/engine/spares.png
 
 spare-mix: $(SPARE_CONE_DIR)/llr_combiner.v
 	$(SPARE_TRACE) --table $(SPARE_MIX)
@@ -60,7 +66,7 @@ spare-cone-proof-fault: $(SPARE_CONE_DIR)/llr_combiner.v tests/cases/spare_cone_
 
 else
 
-spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault:
+spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares:
 	@echo "$@: spare cells are on the 1 GHz grade only, make $@-1g"; exit 1
 
 endif

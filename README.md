@@ -66,6 +66,7 @@ The test command is `make ci`. It runs the reference-model check and its fault c
 | `make images-engine images-demapper` | floorplan, placement, congestion and routed pictures |
 | `make NAME-1g` | the target NAME for the 1 GHz grade, in build/1g (for example `make engine-1g gds-demapper-1g eco-engine-1g eco-demapper-1g`) |
 | `make frozen-layouts frozen-layouts-fault` | the 900 MHz routed DEFs and GDS against release 1.0.1's digests, and the check's fault cases |
+| `make spare-mix-1g spare-mix-check-1g` | the 1 GHz ECO's scaling cone mapped onto the spare types, and the table of spares per lane (flow/1g/spare_mix.tsv) rebuilt from it or checked against it; `spare-mix-fault-1g`, `spare-cone-proof-1g` and `spare-cone-proof-fault-1g` are the check's fault case and the proof of the mapped combiner |
 | `make class-paths-1g` | worst setup path of each class of path at placement and routed, both levels |
 | `make signoff` | every level of both revisions of both grades from a clean checkout to GDS, the eight whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--record` to record) |
 | `signoff run signoff/engine.toml` | one whole sign-off run (also `demapper`, `engine_eco`, `demapper_eco` and each of them with `_1g`) |
