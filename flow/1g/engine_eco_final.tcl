@@ -17,8 +17,43 @@ source $::env(FLOW_HOOKS)/route_verify.tcl
 check_antennas
 
 file mkdir $out/final
-write_db $out/final/engine.odb
 write_def $out/final/engine.def
+
+# supply pins last
+# The DEF reader makes the supply pins first, where the base database, whose
+# grid was built after its ports, has them last. The abstract and the netlist
+# list pins in that order, and the hand-off compares the ECO abstract's with
+# the base's, so the supply pins are made again at the end.
+set supplies {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    lappend supplies [list [$bterm getName] [$bterm getNet] [$bterm getIoType] [$bterm getSigType] [$bterm isSpecial] $pins]
+    odb::dbBTerm_destroy $bterm
+}
+foreach supply $supplies {
+    lassign $supply name net io_type sig_type special pins
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    if {$special} {
+        $bterm setSpecial
+    }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+
+write_db $out/final/engine.odb
 write_verilog $out/final/engine.v
 
 # timing on extracted wires
