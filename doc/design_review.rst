@@ -162,7 +162,7 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - The changed nets are routed incrementally on the routed database, as the 900 MHz ECO does (379 nets routed again). The router then moves neighbouring wires and clock trunks whatever their wire type, so M4 and M5 change and a frozen check that holds them fails. A hold miss from a moved neighbour (the 900 MHz ECO engine has +7.0 ps at FF) could only be mended with reserve buffers, which a rule of cluster cells alone forbids.
      - high
      - The changed nets are routed in a session of their own, started from the cut layout with every other net made special and held, and their wiring is spliced into the base. M5 and V4 are held, chosen from trial routes with M3, M4 and M5 as the top layer. Buffers and inverters of the general reserve may mend hold, and this change needs none.
-     - whole sign-off run of ``engine_1g_eco`` with the base layers and M5 and V4 in its frozen table; the layer count of ``make eco-engine-1g`` (M1 to M4 and V1 to V3 changed, V4 and M5 held); ``make eco-trial-1g``
+     - whole sign-off run of ``engine_1g_eco`` with the base layers and M5 and V4 in its frozen table (pass, every frozen figure zero, setup +103.0 ps, hold +5.6 ps); the layer count of ``make eco-engine-1g`` (M1 to M4 and V1 to V3 changed, V4 and M5 held); ``make eco-trial-1g``
    * - DR29
      - With its frozen table keeping only ports, pins, pin order, outline and clock tree, ``engine_1g_eco`` would pass an ECO that adds cells as metal-only. The ECO targets check requires between 1 and 180 added gates, so a correct metal-only ECO fails it.
      - medium
@@ -182,4 +182,4 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - Spares at the top cannot be used by this ECO, which keeps the top unchanged, and they force the top with the grade's thinnest margins (+3.9 ps hold at FF, 35.9 ps port-register skew against 50 ps) to be closed again.
      - low
      - No change of plan. The top is placed and routed again in any case, because the engine's timing models change, and once its masks are released it can take later fixes only on spares. Its reserve is 11 groups of 77 spares without flops, smaller than the engine's reserve of 140.
-     - whole sign-off run of ``demapper_1g``; ``make flat-timing-1g``; the top-reserve check of ``make check-targets-1g``
+     - whole sign-off run of ``demapper_1g`` (pass, setup +17.7 ps at SS and hold +4.9 ps at FF, after the top's hold repair was raised to 20 ps clear, which 10 ps left 0.8 ps short); ``make flat-timing-1g`` (+28.2 ps, +5.1 ps); the top-reserve check of ``make check-targets-1g``

@@ -25,6 +25,11 @@ engine 1 GHz           signoff   +95.2        0          +7.2        0         0
 top 1 GHz              signoff   +61.3        0          +3.9        0         0         6,182        speed_grade_1g.rst
 engine 1 GHz, ECO      signoff   +95.3        0          +7.0        0         0         3,529        speed_grade_1g.rst
 top 1 GHz, ECO         signoff   +61.3        0          +3.9        0         0         6,182        speed_grade_1g.rst
+engine 1 GHz, spares   signoff   +102.9       0          +5.5        0         0         3,556        metal_eco_1g.rst
+top 1 GHz, spares 1    timing               0          -0.8        0                                metal_eco_1g.rst
+top 1 GHz, spares      signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
+engine 1 GHz, metal    signoff   +103.0       0          +5.6        0         0         3,556        metal_eco_1g.rst
+top 1 GHz, metal ECO   signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
@@ -38,7 +43,11 @@ clean clone of commit 924d0fb, which gave the same figures for the 900 MHz
 rows, but for the first two 1 GHz rows: the engine's first placement is the
 router's worst class slack with ideal clocks, and the first routed top is
 sign-off's timing group before the late port register was moved (its clocks
-check failed at 52.8 ps against 50 ps). Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
+check failed at 52.8 ps against 50 ps). The rows of the spares and the
+metal-only ECO come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 35c241c, but for the first top row with spares, which is
+sign-off's timing group on the top routed with hold repaired 10 ps clear.
+Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
 slack before and after the restructure), llr_tag_removal.rst,
 mutant_survivors.rst, scan_flush.rst (scan flush of the final netlists) and
 handoff_timing.rst (shift-mode constraints that the open timer times, and the

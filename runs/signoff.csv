@@ -25,40 +25,40 @@ demapper_1g,bench_llrs_per_cycle,54.04
 demapper_1g,bench_llrs_per_cycle_after_backpressure,53.99
 demapper_1g,bench_llrs_per_lane_cycle,4.504
 demapper_1g,bench_set_change_cycles,81
-demapper_1g,cell_area_um2,6182.08
+demapper_1g,cell_area_um2,6690.28
 demapper_1g,core_area_um2,79572.6
 demapper_1g,die_area_um2,99419.4
 demapper_1g,excepted_endpoints,8
 demapper_1g,exceptions,4
-demapper_1g,hold_slack_ns,0.003905
+demapper_1g,hold_slack_ns,0.004912
 demapper_1g,llrs_per_lane_cycle,4.50333
 demapper_1g,max_delays_ns,1
 demapper_1g,period_ns,1
-demapper_1g,power_mw,317.676
-demapper_1g,setup_slack_ns,0.061321
+demapper_1g,power_mw,318.105
+demapper_1g,setup_slack_ns,0.0177
 demapper_1g,synth_cells,28292
 demapper_1g,timed_endpoints,38176
-demapper_1g,wire_length_um,626713
+demapper_1g,wire_length_um,637533
 demapper_1g_eco,bench_cycles,1022
 demapper_1g_eco,bench_lanes,12
 demapper_1g_eco,bench_llrs_per_cycle,54.04
 demapper_1g_eco,bench_llrs_per_cycle_after_backpressure,53.99
 demapper_1g_eco,bench_llrs_per_lane_cycle,4.504
 demapper_1g_eco,bench_set_change_cycles,81
-demapper_1g_eco,cell_area_um2,6182.08
+demapper_1g_eco,cell_area_um2,6690.28
 demapper_1g_eco,core_area_um2,79572.6
 demapper_1g_eco,die_area_um2,99419.4
 demapper_1g_eco,excepted_endpoints,8
 demapper_1g_eco,exceptions,4
-demapper_1g_eco,hold_slack_ns,0.003905
+demapper_1g_eco,hold_slack_ns,0.004912
 demapper_1g_eco,llrs_per_lane_cycle,4.50333
 demapper_1g_eco,max_delays_ns,1
 demapper_1g_eco,period_ns,1
-demapper_1g_eco,power_mw,317.721
-demapper_1g_eco,setup_slack_ns,0.061321
+demapper_1g_eco,power_mw,318.191
+demapper_1g_eco,setup_slack_ns,0.0177
 demapper_1g_eco,synth_cells,28292
 demapper_1g_eco,timed_endpoints,38176
-demapper_1g_eco,wire_length_um,626713
+demapper_1g_eco,wire_length_um,637533
 demapper_eco,bench_cycles,1022
 demapper_eco,bench_lanes,12
 demapper_eco,bench_llrs_per_cycle,54.04
@@ -103,36 +103,36 @@ engine_1g,bench_llrs_per_cycle,54.04
 engine_1g,bench_llrs_per_cycle_after_backpressure,53.99
 engine_1g,bench_llrs_per_lane_cycle,4.504
 engine_1g,bench_set_change_cycles,81
-engine_1g,cell_area_um2,3523.37
+engine_1g,cell_area_um2,3556.44
 engine_1g,core_area_um2,17126.8
 engine_1g,die_area_um2,17697.2
 engine_1g,excepted_endpoints,0
 engine_1g,exceptions,2
-engine_1g,hold_slack_ns,0.007154
+engine_1g,hold_slack_ns,0.0055
 engine_1g,period_ns,1
-engine_1g,power_mw,68.0339
-engine_1g,setup_slack_ns,0.095239
+engine_1g,power_mw,68.0881
+engine_1g,setup_slack_ns,0.102859
 engine_1g,synth_cells,18796
-engine_1g,timed_endpoints,21901
-engine_1g,wire_length_um,185227
+engine_1g,timed_endpoints,21915
+engine_1g,wire_length_um,185809
 engine_1g_eco,bench_cycles,1022
 engine_1g_eco,bench_lanes,12
 engine_1g_eco,bench_llrs_per_cycle,54.04
 engine_1g_eco,bench_llrs_per_cycle_after_backpressure,53.99
 engine_1g_eco,bench_llrs_per_lane_cycle,4.504
 engine_1g_eco,bench_set_change_cycles,81
-engine_1g_eco,cell_area_um2,3528.97
+engine_1g_eco,cell_area_um2,3556.44
 engine_1g_eco,core_area_um2,17126.8
 engine_1g_eco,die_area_um2,17697.2
 engine_1g_eco,excepted_endpoints,0
 engine_1g_eco,exceptions,2
-engine_1g_eco,hold_slack_ns,0.007036
+engine_1g_eco,hold_slack_ns,0.005581
 engine_1g_eco,period_ns,1
-engine_1g_eco,power_mw,68.045
-engine_1g_eco,setup_slack_ns,0.095263
+engine_1g_eco,power_mw,68.1095
+engine_1g_eco,setup_slack_ns,0.102997
 engine_1g_eco,synth_cells,18938
-engine_1g_eco,timed_endpoints,21901
-engine_1g_eco,wire_length_um,187108
+engine_1g_eco,timed_endpoints,21915
+engine_1g_eco,wire_length_um,187978
 engine_eco,bench_cycles,1022
 engine_eco,bench_lanes,12
 engine_eco,bench_llrs_per_cycle,54.04
