@@ -136,7 +136,7 @@ def untie_spare(source, target, cluster):
     """Move the first input of one spare from its tie net onto the first other net."""
     lines = open(source).read().split("\n")
     names = {name for _, name, cell in spare_lines(lines, cluster) if not cell.startswith("SDF")}
-    tie_net = re.compile(rf"^\s*- spare_{cluster}_tie\d+ ")
+    tie_net = re.compile(rf"^\s*- spare_{cluster}_tie\d+_net ")
     inside = False
     moved = other = None
     for number, line in enumerate(lines):
