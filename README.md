@@ -8,7 +8,7 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 ## Status
 
-All eight configurations pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` at 900 MHz, and `engine_1g`, `demapper_1g`, `engine_1g_eco` and `demapper_1g_eco` at 1 GHz, each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 35c241c, and every own check of that run passed, the check that the 900 MHz layouts are those of release 1.0.1 among them. The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The 900 MHz revisions are frozen at release 1.0.1: their routed DEFs came out byte for byte and their GDS byte for byte but for the writer's date fields. The 1 GHz layouts changed from release 1.1 for the spare cells: both 1 GHz base levels carry spares, and the 1 GHz ECO revision is a metal-only change on them, with no cell added, removed, moved or resized and M5 and V4 unchanged ([runs/metal_eco_1g.rst](runs/metal_eco_1g.rst)). The 1 GHz grade's first closure is described in [runs/speed_grade_1g.rst](runs/speed_grade_1g.rst). Release 1.1 was commit 8e4b2e3 and release 1.0.1 commit 3165dac ([runs/release.rst](runs/release.rst)).
+All eight configurations pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` at 900 MHz, and `engine_1g`, `demapper_1g`, `engine_1g_eco` and `demapper_1g_eco` at 1 GHz, each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 35c241c. Every own check of that run passed, the check that the 900 MHz layouts are those of release 1.0.1 among them, but for the 1 GHz targets-check fault cases, whose untied-spare generator looked for the tie nets by an old name; the generator was corrected in 362ecab and those fault cases were run again in the record build (runs/release.rst, Release 1.2). The figures are recorded in [runs/signoff.csv](runs/signoff.csv), and signoff/pending is empty. The 900 MHz revisions are frozen at release 1.0.1: their routed DEFs came out byte for byte and their GDS byte for byte but for the writer's date fields. The 1 GHz layouts changed from release 1.1 for the spare cells: both 1 GHz base levels carry spares, and the 1 GHz ECO revision is a metal-only change on them, with no cell added, removed, moved or resized and M5 and V4 unchanged ([runs/metal_eco_1g.rst](runs/metal_eco_1g.rst)). The 1 GHz grade's first closure is described in [runs/speed_grade_1g.rst](runs/speed_grade_1g.rst). Release 1.2 is commit 9df38f2: `signoff run --release` passed on all eight configurations from that build ([runs/release.rst](runs/release.rst)). Release 1.1 was commit 8e4b2e3 and release 1.0.1 commit 3165dac.
 
 | target (requirements sheet; 1 GHz grade from the architecture notes) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | source |
 |---|---|---|---|---|---|
