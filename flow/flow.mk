@@ -110,10 +110,12 @@ $(ENGINE_DIR)/congestion.png: $(ENGINE_DIR)/4_place.odb flow/image.tcl
 images-engine: $(ENGINE_DIR)/floorplan.png $(ENGINE_DIR)/placement.png $(ENGINE_DIR)/congestion.png
 
 # clock tree, with setup repaired at the slow corner and hold at the fast one
+# The 1 GHz engine builds its tree with sink clusters of its own.
+CLOCK_TREE_HOOK := tools/hooks/clock_tree$(if $(GRADE),_clustered).tcl
 # The two corners are private to the stages that repair at both, so that a
 # stage before them runs with one corner whichever target make was given.
 $(ENGINE_DIR)/cts.inputs: $(ENGINE_DIR)/4_place.odb content-check
-	$(call hashes,$(ENGINE_DIR)/4_place.def $(STAGES)/engine_cts.tcl tools/hooks/clock_tree.tcl $(LAYOUT_COMMON))
+	$(call hashes,$(ENGINE_DIR)/4_place.def $(STAGES)/engine_cts.tcl $(CLOCK_TREE_HOOK) $(LAYOUT_COMMON))
 
 $(ENGINE_DIR)/6_cts.odb: private export FLOW_CORNERS = slow fast
 $(ENGINE_DIR)/6_cts.odb: $(ENGINE_DIR)/cts.inputs

@@ -1,10 +1,13 @@
 include = "signoff/engine_1g.limits.toml"
 design = "designs/engine_1g.json"
 
+[vars]
+layout = "build/1g/engine"
+
 [files]
-synth = "build/1g/engine/synth/engine.v"
-def = "build/1g/engine/final/engine.def"
-gds = "build/1g/engine/final/engine.gds"
+synth = "$layout/synth/engine.v"
+def = "$layout/final/engine.def"
+gds = "$layout/final/engine.gds"
 
 [[mode]]
 name = "func"
