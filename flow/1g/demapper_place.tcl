@@ -32,6 +32,50 @@ set spare_keepouts [spare_keepouts $block [expr {2 * $dbu}]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set reserve_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
     AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L}
+
+# input cone of m_axis_tready
+# The egress buffer address follows m_axis_tready within the cycle, and its
+# cone lies under the buffer memory at the south edge. A spare group placed
+# there spread the cone, and its input paths became the top's worst setup, so
+# a group moves along its share of the unit until it is 15 um clear of every
+# cell that m_axis_tready reaches.
+proc port_cone_places {block port} {
+    set places {}
+    set seen {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $seen [$inst getName]] || [$master isSequential] || [$master isBlock]} continue
+            dict set seen [$inst getName] 1
+            lappend places [$inst getLocation]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $places
+}
+set cone_places [port_cone_places $block m_axis_tready]
+set cone_clearance [expr {15 * $dbu}]
+proc clear_of_cone {x y} {
+    global cone_places cone_clearance
+    foreach place $cone_places {
+        lassign $place cone_x cone_y
+        if {abs($x - $cone_x) + abs($y - $cone_y) < $cone_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+puts "spares: m_axis_tready reaches [llength $cone_places] cells"
+
 set spares {}
 foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store tablestore u_egress egress} {
     set places {}
@@ -45,7 +89,14 @@ foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store table
     set share [expr {[llength $places] / $groups}]
     for {set group 0} {$group < $groups} {incr group} {
         set chunk [lrange $places [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
-        lassign [lindex [lsort -integer -index 1 $chunk] [expr {[llength $chunk] / 2}]] x y
+        set chunk [lsort -integer -index 1 $chunk]
+        set middle [expr {[llength $chunk] / 2}]
+        lassign [lindex $chunk $middle] x y
+        for {set step 1} {![clear_of_cone $x $y] && $step < [llength $chunk]} {incr step} {
+            set index [expr {$middle + ($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
+            if {$index < 0 || $index >= [llength $chunk]} continue
+            lassign [lindex $chunk $index] x y
+        }
         lappend spares {*}[spare_group $block $region$group $reserve_masters $x $y [expr {3 * $dbu}] \
             [expr {2 * $site_width}] NULL NULL]
     }

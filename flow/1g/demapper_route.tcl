@@ -22,13 +22,19 @@ global_route -congestion_iterations 100 -congestion_report_file $out/7_groute_co
 estimate_parasitics -global_routing
 source flow/1g/demapper_port_clocks.tcl
 estimate_parasitics -global_routing
-repair_timing -setup
+# Setup is repaired to the 50 ps that the top must keep at SS in sign-off.
+# With no margin, the m_axis_tready inputs into the egress buffer address
+# were left at +18 ps once hold was repaired.
+repair_timing -setup -setup_margin 50
 
-# Hold is repaired on global routes, 20 ps clear. With 10 ps, a control
-# register input missed hold at FF by 0.8 ps in sign-off once the spares
-# were placed, as the detailed wiring of the ctrl_clk tree came later than
-# its estimate.
-repair_timing -hold -hold_margin 20
+# Hold is repaired 10 ps clear, and 20 ps on paths into ctrl_clk registers.
+# With 10 ps there, a control register input missed hold at FF by 0.8 ps in
+# sign-off, as the detailed wiring of the ctrl_clk tree came later than its
+# estimate. The wider margin on every path cost the clk inputs setup. The
+# extra 10 ps is given as hold uncertainty of ctrl_clk for the repair alone.
+set_clock_uncertainty -hold 18 [get_clocks ctrl_clk]
+repair_timing -hold -hold_margin 10
+set_clock_uncertainty -hold 8 [get_clocks ctrl_clk]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/7_groute_congestion.rpt
