@@ -13,6 +13,7 @@ include flow/eco.mk
 include targets.mk
 include flow/handoff.mk
 include tools/simulation.mk
+include power.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 
@@ -105,11 +106,11 @@ LAYOUTS := engine gds-demapper eco-engine eco-demapper
 SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco
 OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
 	scan-flush scan-flush-fault reset-xcheck random-start own-sim-faults loop-proof loop-proof-fault loop-paths \
-	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check
+	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
 	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof \
-	spare-cone-proof-fault
+	spare-cone-proof-fault power-breakdown power-breakdown-fault
 
 .PHONY: signoff
 signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)

@@ -59,10 +59,13 @@ PORT_SKEW_MAX := $(if $(GRADE),90,100)
 SPARE_MIX ?= flow/1g/spare_mix.tsv
 SPARE_UTILIZATION_MAX := 54.5
 SPARE_TARGETS := $(if $(filter 1g,$(GRADE)), --spares $(SPARE_MIX) --utilization-max $(SPARE_UTILIZATION_MAX))
+# The 1 GHz grade's logic power and setup at SS are held to release 1.3's
+# targets (the Daisywheel-SDM architecture, Power at 1 GHz).
+POWER_TARGETS := $(if $(filter 1g,$(GRADE)), --power)
 TARGETS_CHECK = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
 	--engine-def $(or $(5),$(ENGINE_DIR)/final/engine.def) --engine-netlist $(1) \
 	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(or $(4),$(FLAT_DIR)) \
-	--configurations engine$(GRADE_SUFFIX) demapper$(GRADE_SUFFIX) --skew-max $(PORT_SKEW_MAX)$(SPARE_TARGETS)
+	--configurations engine$(GRADE_SUFFIX) demapper$(GRADE_SUFFIX) --skew-max $(PORT_SKEW_MAX)$(SPARE_TARGETS)$(POWER_TARGETS)
 
 check-targets:
 	@mkdir -p $(FLAT_DIR)
@@ -110,6 +113,9 @@ ifeq ($(GRADE),1g)
 	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/crowded.def fakeregfile_32x46
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/crowded.def) > $(TARGET_FAULTS)/crowded.log 2>&1
 	grep -m1 "^FAIL  engine utilization (cells and macros / core) .* at most $(SPARE_UTILIZATION_MAX)%" $(TARGET_FAULTS)/crowded.log
+	python3 tests/cases/target_faults.py power $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/hot_top demapper 1.0 $(GRADE_SUFFIX)
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/hot_top) > $(TARGET_FAULTS)/hot_top.log 2>&1
+	grep -m1 "^FAIL  logic power, demapper " $(TARGET_FAULTS)/hot_top.log
 endif
 	@echo "own-targets-faults: each check failed on its bad input"
 

@@ -26,6 +26,12 @@ RAILS = ("VDD", "VSS")
 TOP_LAYERS = {"engine": 5, "demapper": 7}
 PAIRS = [("u_engine_0", "u_engine_1"), ("u_engine_2", "u_engine_3")]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# power of the 1 GHz grade: release 1.2's whole runs (35c241c), by --power
+POWER_BEFORE_1G = {"engine_power": 68.0881, "engine_logic": 68.0881 - 56.5473,
+                   "top_power": 318.1048, "top_logic": 318.1048 - 305.9704}
+POWER_CUT = 0.05
+POWER_SETUP_MIN_PS = 50.0
+POWER_ROUNDING = 0.001
 
 failures = []
 
@@ -314,6 +320,52 @@ def ir_drop(signoff_dir):
                engine + top <= IR_DROP_MAX)
 
 
+def whole_report(signoff_dir, level):
+    path = Path(signoff_dir) / CONFIGURATIONS[level] / "report.json"
+    if not path.is_file():
+        return None, f"no sign-off report {path}"
+    report = json.loads(path.read_text())
+    if report.get("not_run") or report.get("early"):
+        return None, f"the last sign-off run of {level} was not whole ({report.get('verdict')})"
+    return report.get("figures", {}), ""
+
+
+def power(signoff_dir, before):
+    """Logic power (power_mw less macro_power_mw) and setup at SS of both levels against release 1.2."""
+    figures = {}
+    for level in ("engine", "demapper"):
+        values, reason = whole_report(signoff_dir, level)
+        names = ("power_mw", "macro_power_mw", "setup_slack_func_SS_ns")
+        if values is not None and any(name not in values for name in names):
+            values, reason = None, f"the report of {level} gives no {' or '.join(n for n in names if n not in values)}"
+        figures[level] = values
+        if values is None:
+            for target in (f"logic power, {level}", f"setup at SS, {level}"):
+                cannot_run(target, reason)
+            continue
+        slack = values["setup_slack_func_SS_ns"] * 1000
+        result(f"setup at SS, {level}", f"{slack:+.1f} ps, at least +{POWER_SETUP_MIN_PS:g} ps",
+               slack >= POWER_SETUP_MIN_PS)
+    engine, top = figures["engine"], figures["demapper"]
+    if engine is not None:
+        logic = engine["power_mw"] - engine["macro_power_mw"]
+        bound = before["engine_logic"] * (1 - POWER_CUT)
+        result("logic power, engine", f"{logic:.3f} mW, at most {bound:.3f} mW "
+               f"({POWER_CUT:.0%} below {before['engine_logic']:.3f})", logic <= bound)
+    if top is not None:
+        logic = top["power_mw"] - top["macro_power_mw"]
+        result("logic power, demapper", f"{logic:.3f} mW, at most {before['top_logic']:.3f} mW",
+               logic <= before["top_logic"] + POWER_ROUNDING)
+    target = "power saving, demapper against four engines"
+    if engine is None or top is None:
+        cannot_run(target, "a level's power was not measured")
+        return
+    engine_saving = before["engine_power"] - engine["power_mw"]
+    top_saving = before["top_power"] - top["power_mw"]
+    result(target, f"{top_saving:.3f} mW against 4 x {engine_saving:.3f} mW",
+           engine_saving > 0 and top_saving >= 4 * engine_saving)
+
+
 def clock_arrival(flat_dir, sessions, skew_max):
     for session in sessions:
         target = f"clock arrival at port registers, {session}"
@@ -404,6 +456,8 @@ def main():
     parser.add_argument("--skew-max", type=float, default=SKEW_MAX_PS)
     parser.add_argument("--spares", help="spare mix table; checks the spare cells of both levels")
     parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX)
+    parser.add_argument("--power", action="store_true",
+                        help="logic power and setup of the 1 GHz grade against release 1.2")
     args = parser.parse_args()
     CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
@@ -440,6 +494,8 @@ def main():
     layers("demapper", top)
     ir_drop(args.signoff)
     clock_arrival(args.flat, args.sessions.split(), args.skew_max)
+    if args.power:
+        power(args.signoff, POWER_BEFORE_1G)
 
     if failures:
         print(f"TARGETS FAIL: {len(failures)} of the targets missed or not measured")

@@ -76,6 +76,16 @@ def raise_drop(source, target, level, rail, total, suffix=""):
         (out / "report.json").write_text(json.dumps(report, indent=1))
 
 
+def raise_power(source, target, level, added_mw, suffix=""):
+    """Copy both levels' sign-off reports, with added_mw more power in one level's logic."""
+    for name in ("engine", "demapper"):
+        report = json.loads((Path(source) / (name + suffix) / "report.json").read_text())
+        if name == level:
+            report["figures"]["power_mw"] += added_mw
+        (Path(target) / (name + suffix)).mkdir(parents=True, exist_ok=True)
+        (Path(target) / (name + suffix) / "report.json").write_text(json.dumps(report))
+
+
 def late_engine(source, target, level, late_ps):
     """Copy the flat clock arrivals, with one level's port registers clocked late_ps later."""
     out = Path(target)
@@ -176,6 +186,8 @@ if __name__ == "__main__":
         slvt_swap(sys.argv[2], sys.argv[3], float(sys.argv[4]))
     elif kind == "drop":
         raise_drop(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), *sys.argv[7:8])
+    elif kind == "power":
+        raise_power(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), *sys.argv[6:7])
     elif kind == "late":
         late_engine(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     elif kind == "unannotated":

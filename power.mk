@@ -1,0 +1,30 @@
+# power by unit
+# POWER_BEFORE can name a folder of earlier whole runs (a copy of
+# build/signoff), whose tables then stand beside these as the before column.
+POWER_DIR ?= build/power
+POWER_RUNS ?= build/signoff
+POWER_BEFORE ?=
+POWER_LEVELS := engine demapper
+POWER_FAULTS := $(POWER_DIR)/faults$(GRADE_SUFFIX)
+power_breakdown = python3 scripts/power_breakdown.py --work $(POWER_DIR)/work
+
+.PHONY: power-breakdown power-breakdown-fault
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	set -o pipefail; for level in $(POWER_LEVELS); do \
+		run=$${level}$(GRADE_SUFFIX); \
+		$(power_breakdown) $(POWER_RUNS)/$$run --tsv $(POWER_DIR)/breakdown_$$run.tsv \
+			$(if $(POWER_BEFORE),--compare $(POWER_BEFORE)/$$run) | tee $(POWER_DIR)/breakdown_$$run.log || exit 1; \
+	done
+
+# a cut instance table and a report without power figures must both fail
+power-breakdown-fault: tests/cases/power_truncated.py tests/cases/power_no_figures.py
+	rm -rf $(POWER_FAULTS) && mkdir -p $(POWER_FAULTS)
+	python3 tests/cases/power_truncated.py $(POWER_RUNS)/engine$(GRADE_SUFFIX) $(POWER_FAULTS)/truncated
+	! $(power_breakdown) $(POWER_FAULTS)/truncated > $(POWER_FAULTS)/truncated.log
+	grep "^POWER FAIL .*instances.tsv:[0-9]* has [0-9] fields, not 6" $(POWER_FAULTS)/truncated.log
+	python3 tests/cases/power_no_figures.py $(POWER_RUNS)/engine$(GRADE_SUFFIX) $(POWER_FAULTS)/no_figures
+	! $(power_breakdown) $(POWER_FAULTS)/no_figures > $(POWER_FAULTS)/no_figures.log
+	grep "^POWER FAIL .*report.json has no figure power_mw" $(POWER_FAULTS)/no_figures.log
+	@echo "power-breakdown-fault: the breakdown failed on both faults, as it must"
