@@ -14,6 +14,7 @@ include targets.mk
 include flow/handoff.mk
 include tools/simulation.mk
 include power.mk
+include power_reading.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 

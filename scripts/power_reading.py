@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# specification's macro power at full use, mW, with the clock it was given for
+MACRO_POWER = {
+    "fakeram7_64x256": (2.5, 900e6, 1),
+    "fakeram_256x128": (2.5, 900e6, 1),
+    "fakeregfile_64x64": (1.0, 900e6, 2),
+    "fakeregfile_32x46": (1.0, 900e6, 2),
+}
+MACRO_ENABLES = {1: ("ce_in",), 2: ("ren_in", "wen_in")}
+MACRO_CLOCKS = {1: "clk", 2: "rclk"}
+SUPPLY_VOLTS = 0.7
+
+
+def fail(message):
+    print(f"POWER FAIL {message}")
+    sys.exit(1)
+
+
+# simulation file list, with the cells that connect nothing left out of copies
+# of the netlists
+def write_files(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    known = set()
+    for path in args.models:
+        if not Path(path).is_file():
+            fail(f"no model file {path}")
+        known.update(re.findall(r"^\s*module\s+([\w$]+)", Path(path).read_text(), re.M))
+    netlists = []
+    for index, path in enumerate(args.netlist):
+        if not Path(path).is_file():
+            fail(f"no netlist {path}")
+        text = Path(path).read_text()
+        empty = {master for master, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\S+)\s*\(\s*\);\s*$", text, re.M)
+                 if master not in known}
+        if empty:
+            physical = re.compile(rf"^\s*(?:{'|'.join(map(re.escape, sorted(empty)))})\s+\S+\s*\(\s*\);\s*$\n?", re.M)
+            text, dropped = physical.subn("", text)
+            print(f"power files: {path}: {dropped} cells that connect nothing left out")
+        copy = out / f"{index}_{Path(path).name}"
+        copy.write_text(text)
+        netlists.append(str(copy))
+    for path in args.bench:
+        if not Path(path).is_file():
+            fail(f"no bench file {path}")
+    (out / "files.f").write_text("\n".join(args.models + netlists + args.bench) + "\n")
+
+
+# SAIF scopes and nets
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s+(.+?)\s*$")
+NET = re.compile(r"^\s*\((\S+)\s+(\(T0 .*\))\s*\)\s*$")
+FIELD = re.compile(r"\((T[01XZBC]) (\d+)\)")
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# The simulator escapes '$' and '.' in SAIF names, which the timer does not
+# take back, so netlist names such as 'q[0]$_DFF_P_' would find no instance.
+def fix_saif(args):
+    source = Path(args.saif)
+    if not source.is_file():
+        fail(f"no activity file {source}")
+    scope = args.scope.split("/")
+    duration = None
+    timescale = 1e-12
+    stack = []
+    clock = None
+    toggles = 0
+    macros = {}
+    masters = {}
+    if not Path(args.netlist).is_file():
+        fail(f"no netlist {args.netlist}")
+    for master, name in re.findall(r"^\s*(fake\w+)\s+(\S+)\s*\(", Path(args.netlist).read_text(), re.M):
+        masters[name.lstrip("\\")] = master
+    with source.open() as reader, Path(args.out).open("w") as writer:
+        for line in reader:
+            stripped = line.strip()
+            names = [name for name in stack if name is not None]
+            keep = names[:len(scope)] == scope or not stack or (len(stack) == 1 and not stripped.startswith("(INSTANCE"))
+            if stripped.startswith("(INSTANCE"):
+                line = re.sub(r"\\([$.])", r"\1", line)
+                stack.append(unescape(INSTANCE.match(line).group(1)))
+                opened = [name for name in stack if name is not None]
+                keep = keep or opened == scope[:len(opened)]
+            elif stripped in ("(NET", "(PORT") or stripped.startswith("(SAIFILE"):
+                stack.append(None)
+            elif stripped == ")":
+                if stack:
+                    closed = stack.pop()
+                    names = [name for name in stack if name is not None]
+                    keep = keep or (closed is not None and names + [closed] == scope[:len(names) + 1]) or not stack
+            elif stripped.startswith("(DURATION"):
+                duration = float(stripped.split()[1].rstrip(")"))
+            elif stripped.startswith("(TIMESCALE"):
+                value = re.search(r"(\d+)\s*(fs|ps|ns|us)", stripped)
+                timescale = int(value.group(1)) * {"fs": 1e-15, "ps": 1e-12, "ns": 1e-9, "us": 1e-6}[value.group(2)]
+            elif stack and stack[-1] is None:
+                net = NET.match(line)
+                path = [name for name in stack if name is not None]
+                if net and path[:len(scope)] == scope:
+                    fields = dict(FIELD.findall(net.group(2)))
+                    name = unescape(net.group(1))
+                    inside = path[len(scope):]
+                    toggles += int(fields.get("TC", 0))
+                    if not inside and name == args.clock:
+                        clock = int(fields.get("TC", 0))
+                    if inside and ".".join(inside) in masters:
+                        macros.setdefault(".".join(inside), {})[name] = fields
+            # only the scope and its parents, since the timer takes one design
+            if keep:
+                writer.write(line)
+    if duration is None:
+        fail(f"{source} has no duration")
+    if stack or clock is None:
+        fail(f"{source} has no scope {args.scope} with a net {args.clock}")
+    seconds = duration * timescale
+    expected = 2 * seconds / (args.period_ns * 1e-9)
+    if toggles == 0:
+        fail(f"{source} holds no toggles under {args.scope}")
+    if abs(clock - expected) > 0.01 * expected:
+        fail(f"{args.clock} toggles {clock} times in {seconds * 1e9:.1f} ns, expected {expected:.0f} at {args.period_ns} ns")
+    print(f"power activity: {args.scope}, {seconds * 1e9:.1f} ns, {toggles} toggles, {args.clock} at {args.period_ns} ns")
+
+    # macro accesses: the enable's high time over the window, times its clock
+    rows = ["instance\tmaster\tclock_mhz\taccesses_per_cycle\tsram_mw"]
+    for instance, master in sorted(masters.items()):
+        if master not in MACRO_POWER:
+            continue
+        nets = macros.get(instance)
+        if nets is None:
+            fail(f"no activity of macro {instance} in {source}")
+        figure_mw, figure_hz, ports = MACRO_POWER[master]
+        clock_net = nets.get(MACRO_CLOCKS[ports])
+        if clock_net is None:
+            fail(f"macro {instance} has no clock {MACRO_CLOCKS[ports]} in {source}")
+        clock_hz = int(clock_net.get("TC", 0)) / 2 / seconds
+        duty = sum(int(nets[pin]["T1"]) for pin in MACRO_ENABLES[ports]) / duration / ports
+        energy = figure_mw / figure_hz
+        power_mw = energy * duty * clock_hz
+        rows.append(f"{instance}\t{master}\t{clock_hz / 1e6:.1f}\t{duty:.4f}\t{power_mw:.4f}")
+    Path(args.accesses).write_text("\n".join(rows) + "\n")
+
+
+def read_table(path):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t")
+    return [dict(zip(header, line.split("\t"))) for line in lines[1:] if line.strip()]
+
+
+def read_values(path):
+    if not Path(path).is_file():
+        fail(f"no power result {path}")
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        key, _, value = line.partition("\t")
+        values[key] = value
+    if values.get("status") != "complete":
+        fail(f"{path} is incomplete")
+    return values
+
+
+# one reading: logic from the timer, SRAM from the accesses
+def summarize(args):
+    typical = read_values(args.typical)
+    slow = read_values(args.slow) if args.slow else None
+    sram = read_table(args.accesses)
+    result = {
+        "level": args.level, "grade": args.grade, "load": args.load, "build": args.build,
+        "window_ns": float(typical["window_ns"]),
+        "logic_mw": float(typical["logic_mw"]),
+        "clock_mw": float(typical["clock_mw"]),
+        "sequential_mw": float(typical["sequential_mw"]),
+        "combinational_mw": float(typical["combinational_mw"]),
+        "logic_leakage_tt_mw": float(typical["logic_leakage_mw"]),
+        "sram_mw": sum(float(row["sram_mw"]) for row in sram),
+        "sram_macros": len(sram),
+        "sram_accesses_per_cycle": (sum(float(row["accesses_per_cycle"]) for row in sram) / len(sram)) if sram else 0.0,
+    }
+    if slow:
+        result["logic_leakage_ss_mw"] = float(slow["logic_leakage_mw"])
+        result["sram_leakage_ss_mw"] = float(slow["macro_leakage_mw"])
+    result["total_mw"] = result["logic_mw"] + result["sram_mw"]
+    result["vdd_ma"] = result["total_mw"] / SUPPLY_VOLTS
+    Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
+    print(f"power reading: {args.level} {args.grade} {args.load}: logic {result['logic_mw']:.3f} mW, "
+          f"SRAM {result['sram_mw']:.3f} mW")
+
+
+# the reading against the sign-off run's logic power
+def agree(args):
+    mine = json.loads(Path(args.reading).read_text())
+    if not Path(args.report).is_file():
+        fail(f"no sign-off report {args.report}")
+    figures = json.loads(Path(args.report).read_text()).get("figures", {})
+    if "power_mw" not in figures or "macro_power_mw" not in figures:
+        fail(f"{args.report} gives no power")
+    theirs = figures["power_mw"] - figures["macro_power_mw"]
+    difference = (mine["logic_mw"] - theirs) / theirs
+    line = (f"{mine['level']} {mine['grade']}: own {mine['logic_mw']:.3f} mW, sign-off {theirs:.3f} mW "
+            f"({figures['power_mw']:.3f} less {figures['macro_power_mw']:.3f}), {100 * difference:+.2f}%")
+    Path(args.out).write_text(line + "\n")
+    if abs(difference) > args.tolerance:
+        fail(f"agreement: {line}, beyond {100 * args.tolerance:.0f}%")
+    print(f"POWER AGREE {line}")
+
+
+LOADS = [("workload", "Workload run"), ("stream", "Full load"), ("idle", "Idle"), ("shift", "Scan shift")]
+
+
+def table(args):
+    readings = {}
+    for path in args.readings:
+        reading = json.loads(Path(path).read_text())
+        readings[(reading["grade"], reading["level"], reading["load"])] = reading
+    rows = []
+    for grade in ("1g", "900m"):
+        for level in ("engine", "demapper"):
+            for load, title in LOADS:
+                reading = readings.get((grade, level, load))
+                if reading is None:
+                    continue
+                leakage = reading.get("logic_leakage_ss_mw")
+                rows.append([
+                    f"``{level}{'_1g' if grade == '1g' else ''}``", title,
+                    f"{reading['logic_mw']:.2f}", f"{reading['sram_mw']:.2f}", f"{reading['total_mw']:.2f}",
+                    f"{reading['vdd_ma']:.1f}", f"{leakage:.3f}" if leakage is not None else "",
+                    reading["build"]])
+    header = ["Level", "Workload", "Logic (mW)", "SRAM (mW)", "Total (mW)", "VDD (mA)", "Leakage SS (mW)", "Run"]
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    agreement = [Path(path).read_text().strip() for path in args.agreement]
+    Path(args.out).write_text("\n".join(lines) + "\n\n" + "\n".join(f"- {line}" for line in agreement) + "\n")
+    print(Path(args.out).read_text())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="power reading of a final netlist")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    files = commands.add_parser("files")
+    files.add_argument("--models", nargs="+", default=[])
+    files.add_argument("--netlist", action="append", required=True)
+    files.add_argument("--bench", nargs="+", required=True)
+    files.add_argument("--out", required=True)
+
+    saif = commands.add_parser("saif")
+    saif.add_argument("--saif", required=True)
+    saif.add_argument("--scope", required=True, help="instance path with '/', as in the SAIF")
+    saif.add_argument("--clock", default="clk")
+    saif.add_argument("--period-ns", type=float, required=True)
+    saif.add_argument("--netlist", required=True, help="the level's netlist, for its macro instances")
+    saif.add_argument("--out", required=True)
+    saif.add_argument("--accesses", required=True)
+
+    summary = commands.add_parser("summary")
+    summary.add_argument("--typical", required=True)
+    summary.add_argument("--slow")
+    summary.add_argument("--accesses", required=True)
+    summary.add_argument("--level", required=True)
+    summary.add_argument("--grade", required=True)
+    summary.add_argument("--load", required=True)
+    summary.add_argument("--build", required=True)
+    summary.add_argument("--out", required=True)
+
+    agreement = commands.add_parser("agree")
+    agreement.add_argument("--reading", required=True)
+    agreement.add_argument("--report", required=True)
+    agreement.add_argument("--tolerance", type=float, default=0.02)
+    agreement.add_argument("--out", required=True)
+
+    rst = commands.add_parser("table")
+    rst.add_argument("--readings", nargs="+", required=True)
+    rst.add_argument("--agreement", nargs="*", default=[])
+    rst.add_argument("--out", required=True)
+
+    args = parser.parse_args()
+    {"files": write_files, "saif": fix_saif, "summary": summarize, "agree": agree, "table": table}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
