@@ -12,6 +12,7 @@ That reading found these to hold: the absolute port budgets, the 111 ps and 222 
 Cases DR28 to DR32 were found on a reading of the plan for spare cells in the 1 GHz base and a metal-only ECO on them, together with sign-off's frozen checks and the released ECO record and configuration.
 That reading left two questions to the layout, since it read none: whether the clusters have the sites and pin access for the mapped cone, and the cone's setup and hold at 1 GHz on spares.
 The layout answers both in the Daisywheel-SDM Specification, section Metal-only change at 1 GHz.
+Cases DR33 to DR37 were found on a reading of the plan for power recovery at 1 GHz, sign-off's notes on power, the 1 GHz constraints, stage scripts, locked limits and run records.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -183,3 +184,28 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - low
      - No change of plan. The top is placed and routed again in any case, because the engine's timing models change, and once its masks are released it can take later fixes only on spares. Its reserve is 11 groups of 77 spares without flops, smaller than the engine's reserve of 140.
      - whole sign-off run of ``demapper_1g`` (pass, setup +17.7 ps at SS and hold +4.9 ps at FF, after the top's hold repair was raised to 20 ps clear, which 10 ps left 0.8 ps short); ``make flat-timing-1g`` (+28.2 ps, +5.1 ps); the top-reserve check of ``make check-targets-1g``
+   * - DR33
+     - Each lever was to be judged by sign-off's power check at clock tree or global route, but sign-off reads power only from the final netlist with extracted parasitics, and its early run has no power check. A tree-built database lacks the signal wire and the clock nets' load that the clock lever changes.
+     - high
+     - Each lever is judged by sign-off's power check on a routed and extracted database. Earlier stages only rank candidates.
+     - runs/power_1g.rst, the table of trials read by ``signoff run --only power`` on routed engines, and the breakdown by unit of ``make power-breakdown-1g``
+   * - DR34
+     - Tree changes were bounded by the 90 ps port-register budget across the levels, but sign-off fails a port register more than 50 ps from its level's mean and a clock pin with more than 60 ps of slew.
+     - high
+     - Tree changes are bounded by 50 ps per level at the port registers and 60 ps of clock slew, with the port-clock step and flat hold at FF run again after each change.
+     - ``signoff run --only power,clocks`` on each trial tree (kept tree: clock slew 40.6 ps, port registers within 10.5 ps); the whole run of ``engine_1g``; ``make flat-timing-1g`` (planned)
+   * - DR35
+     - A 5% agreement on the total is larger than the recovery aimed at, and the fixed SRAM figure hides an error in logic power. Carried into idle and shift, the fixed SRAM figures add power that the SRAMs do not draw.
+     - medium
+     - The own reading agrees with sign-off's logic power within 2% and with its differences in sign. The own idle and shift figures scale SRAM power by accesses and clock.
+     - the integration notes' power table (planned)
+   * - DR36
+     - Leakage at the typical corner is too small for a threshold-voltage swap to show, and new RVT libraries in the shared list would let the 900 MHz repairs pick new masters.
+     - medium
+     - Threshold voltage is not a lever. Leakage is reported at the slow corner. Any setting of the recovery is read by the 1 GHz stages alone (the clustered tree hook is named only by the 1 GHz engine).
+     - ``make frozen-layouts`` (planned for the release 1.3 record); the integration notes' leakage figures (planned)
+   * - DR37
+     - Release 1.2 changed the top's placement and its hold margin at once, so a fix of either alone may not be the cause, and useful skew or fewer hold buffers on inputs timed from the clock's mean arrival only trade hold for setup.
+     - medium
+     - Tops that differ in one factor were routed and read. The spares in the egress were the larger cause. The mend keeps the egress spares clear of the ``m_axis_tready`` cone, widens the hold margin on ctrl_clk registers alone, and repairs setup on global routes to the 50 ps bar.
+     - runs/power_1g.rst, section The top's setup at SS; the whole run of ``demapper_1g``

@@ -30,6 +30,10 @@ top 1 GHz, spares 1    timing               0          -0.8        0            
 top 1 GHz, spares      signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
 engine 1 GHz, metal    signoff   +103.0       0          +5.6        0         0         3,556        metal_eco_1g.rst
 top 1 GHz, metal ECO   signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
+top 1 GHz, mend 1      timing    +49.8        0          +5.5                                         power_1g.rst
+top 1 GHz, mend 2      timing    +75.5        0          +7.6                                         power_1g.rst
+engine 1 GHz, power    signoff   +82.8        0          +8.0        0         0         3,532        power_1g.rst
+top 1 GHz, power       signoff   +83.6        0          +8.1        0         0         6,290        power_1g.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
