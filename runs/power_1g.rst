@@ -165,6 +165,9 @@ by 1.446 mW, against four times the engine's 0.354 mW. The power part of
     pass  logic power, demapper                        12.107 mW, at most 12.134 mW
     pass  power saving, demapper against four engines  1.446 mW against 4 x 0.354 mW
 
+``make flat-timing-1g`` on the same build passed in both modes: setup
++76.3 ps at SS and hold +8.3 ps at FF in func mode, hold +8.3 ps in shift.
+
 The ECO engine rebuilt on the new base passes ``make eco-targets-1g``
 (135 spares used, no cell added, removed, moved or resized).
 
@@ -176,8 +179,8 @@ Not done or not met
   Liberty power for logic; read that way the target cannot be met by any
   layout change, since 41.55 mW of it is fixed by the memory models.
 - No clean-checkout record run, no whole runs of the ECO configurations,
-  no flat timing, hand-off views or scan flush on the new layouts, and no
-  release runs for 1.3.
+  no hand-off views, scan flush or whole targets check on the new layouts,
+  and no release runs for 1.3.
 - ``make power-reading`` was run on release 1.2's build only. The engines
   agree with sign-off's logic power (+1.43% at 1 GHz, +1.35% at 900 MHz);
   the tops read 2.59% and 2.35% low, all of it in combinational power

@@ -10,7 +10,7 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 All eight configurations pass their whole sign-off runs: `engine`, `demapper`, `engine_eco` and `demapper_eco` at 900 MHz, and `engine_1g`, `demapper_1g`, `engine_1g_eco` and `demapper_1g_eco` at 1 GHz, each gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 35c241c. Every own check of that run passed, the check that the 900 MHz layouts are those of release 1.0.1 among them, but for the 1 GHz targets-check fault cases, whose untied-spare generator looked for the tie nets by an old name; the generator was corrected in 362ecab and those fault cases were run again in the record build (runs/release.rst, Release 1.2). The figures are recorded in [runs/signoff.csv](runs/signoff.csv). The 900 MHz revisions are frozen at release 1.0.1: their routed DEFs came out byte for byte and their GDS byte for byte but for the writer's date fields. The 1 GHz layouts changed from release 1.1 for the spare cells: both 1 GHz base levels carry spares, and the 1 GHz ECO revision is a metal-only change on them, with no cell added, removed, moved or resized and M5 and V4 unchanged ([runs/metal_eco_1g.rst](runs/metal_eco_1g.rst)). The 1 GHz grade's first closure is described in [runs/speed_grade_1g.rst](runs/speed_grade_1g.rst). Release 1.2 is commit 9df38f2: `signoff run --release` passed on all eight configurations from that build ([runs/release.rst](runs/release.rst)). Release 1.1 was commit 8e4b2e3 and release 1.0.1 commit 3165dac.
 
-Release 1.3 (power recovery of the 1 GHz grade and the top's setup at SS) is in progress, and its 1 GHz layouts are not signed off. The 1 GHz layouts on main have changed from release 1.2 for power and setup, while the 900 MHz ones have not. The 1 GHz engine's clock tree now sizes its leaves against a 60 ps edge, and the 1 GHz top keeps its egress spares clear of the `m_axis_tready` cone, repairs hold 10 ps clear (20 ps into ctrl_clk registers) and repairs setup to 50 ps on global routes ([runs/power_1g.rst](runs/power_1g.rst)). Whole sign-off runs of the new `engine_1g` and `demapper_1g` in the build of commit 0ef8178 passed every check but `record`, which still holds release 1.2's figures, and the top's `levels`, which reads the engine's verdict: engine setup +82.8 ps at SS, hold +8.0 ps at FF, 67.734 mW (logic 11.186 mW against 11.541 mW); top +83.6 ps, +8.1 ps, 316.659 mW (logic 12.107 mW against 12.134 mW, 1.446 mW less in all against four times the engine's 0.354 mW). The engine's logic power target (5% below release 1.2, 10.964 mW) is missed after three kinds of lever and stands in signoff/pending with the record rows. No clean-checkout record run, ECO sign-off, flat timing, scan flush, hand-off or release run has been made of release 1.3 yet, so the table below keeps release 1.2's figures (35c241c).
+Release 1.3 (power recovery of the 1 GHz grade and the top's setup at SS) is in progress, and its 1 GHz layouts are not signed off. The 1 GHz layouts on main have changed from release 1.2 for power and setup, while the 900 MHz ones have not. The 1 GHz engine's clock tree now sizes its leaves against a 60 ps edge, and the 1 GHz top keeps its egress spares clear of the `m_axis_tready` cone, repairs hold 10 ps clear (20 ps into ctrl_clk registers) and repairs setup to 50 ps on global routes ([runs/power_1g.rst](runs/power_1g.rst)). Whole sign-off runs of the new `engine_1g` and `demapper_1g` in the build of commit 0ef8178 passed every check but `record`, which still holds release 1.2's figures, and the top's `levels`, which reads the engine's verdict: engine setup +82.8 ps at SS, hold +8.0 ps at FF, 67.734 mW (logic 11.186 mW against 11.541 mW); top +83.6 ps, +8.1 ps, 316.659 mW (logic 12.107 mW against 12.134 mW, 1.446 mW less in all against four times the engine's 0.354 mW). The engine's logic power target (5% below release 1.2, 10.964 mW) is missed after three kinds of lever and stands in signoff/pending with the record rows. `make flat-timing-1g` on that build passed (+76.3 ps setup at SS, +8.3 ps hold at FF). No clean-checkout record run, ECO sign-off, scan flush, hand-off or release run has been made of release 1.3 yet, so the table below keeps release 1.2's figures (35c241c).
 
 | target (requirements sheet; 1 GHz grade from the architecture notes) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | source |
 |---|---|---|---|---|---|
@@ -58,7 +58,7 @@ Open, or noticed and left alone:
 
 The project needs the machine's sign-off command `signoff`, Verilator, OpenROAD with `sta`, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never committed.
 
-The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, and the check of the 1 GHz spare mix against its mapped cone with its fault case. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it.
+The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, and the check of the 1 GHz spare mix against its mapped cone with its fault case. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of 9395b0c it passed its 22 steps in 17 minutes.
 
 | command | what it does |
 |---|---|
