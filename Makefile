@@ -110,7 +110,7 @@ OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-
 	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
-	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof \
+	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof spare-clearance-fault \
 	spare-cone-proof-fault power-breakdown power-breakdown-fault
 
 .PHONY: signoff

@@ -13,6 +13,7 @@ Cases DR28 to DR32 were found on a reading of the plan for spare cells in the 1 
 That reading left two questions to the layout, since it read none: whether the clusters have the sites and pin access for the mapped cone, and the cone's setup and hold at 1 GHz on spares.
 The layout answers both in the Daisywheel-SDM Specification, section Metal-only change at 1 GHz.
 Cases DR33 to DR37 were found on a reading of the plan for power recovery at 1 GHz, sign-off's notes on power, the 1 GHz constraints, stage scripts, locked limits and run records.
+Case DR38 was found after that reading, in the run record of the power levers.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -209,3 +210,8 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - medium
      - Tops that differ in one factor were routed and read. The spares in the egress were the larger cause. The mend keeps the egress spares clear of the ``m_axis_tready`` cone, widens the hold margin on ctrl_clk registers alone, and repairs setup on global routes to the 50 ps bar.
      - runs/power_1g.rst, section The top's setup at SS; the whole run of ``demapper_1g``
+   * - DR38
+     - The plan took ``macro_power_mw`` for the limits' fixed SRAM figures alone (15.0 mW an engine), so it put the engine's logic at 53.1 mW and the 5% target at 50.4 mW. Sign-off's ``macro_power_mw`` also holds the SRAM models' Liberty power (41.55 mW an engine), which no layout change moves, so 50.4 mW cannot be reached and the lever sizes were five times too large.
+     - high
+     - Logic power is ``power_mw`` less ``macro_power_mw``: 11.54 mW in the release 1.2 engine and 12.13 mW at the top; the 5% target is 10.96 mW an engine. The integration figures give logic and memories apart, the memories by the specification's per-macro figures scaled by accesses and clock.
+     - ``make check-targets-1g`` with the power targets as defined; the integration notes' power table

@@ -9,7 +9,7 @@ SPARE_MIX := flow/1g/spare_mix.tsv
 SPARE_FAULTS := build/spare_mix
 SPARE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-.PHONY: spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares
+.PHONY: spare-clearance-fault spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares
 
 ifeq ($(GRADE),1g)
 
@@ -64,9 +64,20 @@ spare-cone-proof-fault: $(SPARE_CONE_DIR)/llr_combiner.v tests/cases/spare_cone_
 	$(call proof_differs,$(SPARE_FAULTS)/gate/proof.log)
 	@echo "spare-cone-proof-fault: the changed gate was found, as it must be"
 
+# The top's spare groups keep clear of the m_axis_tready cone: with a
+# clearance that no site can meet, the place stage must stop and name a group.
+SPARE_CLEARANCE_FAULT := build/spare_clearance
+spare-clearance-fault: $(DEMAPPER_DIR)/3_scan.odb $(STAGES)/demapper_place.tcl
+	@mkdir -p $(SPARE_CLEARANCE_FAULT)
+	cp $(DEMAPPER_DIR)/3_scan.odb $(SPARE_CLEARANCE_FAULT)/3_scan.odb
+	! SPARE_CONE_CLEARANCE_UM=100000 ENGINE_VIEWS=$(ENGINE_VIEWS) $(call lay_out,$(STAGES)/demapper_place.tcl,$(SPARE_CLEARANCE_FAULT),$(DEMAPPER_DIR)/synth/demapper.v,$(SPARE_CLEARANCE_FAULT)/4_place.log)
+	grep "no candidate site of group .* clear of the m_axis_tready cone" $(SPARE_CLEARANCE_FAULT)/4_place.log
+	! test -e $(SPARE_CLEARANCE_FAULT)/4_place.odb
+	@echo "spare-clearance-fault: the place stage stopped on the clearance no site can meet, as it must"
+
 else
 
-spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares:
+spare-clearance-fault spare-cone spare-mix spare-mix-check spare-mix-fault spare-cone-proof spare-cone-proof-fault images-spares:
 	@echo "$@: spare cells are on the 1 GHz grade only, make $@-1g"; exit 1
 
 endif

@@ -38,7 +38,10 @@ set reserve_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2
 # cone lies under the buffer memory at the south edge. A spare group placed
 # there spread the cone, and its input paths became the top's worst setup, so
 # a group moves along its share of the unit until it is 15 um clear of every
-# cell that m_axis_tready reaches.
+# cell that m_axis_tready reaches. A group none of whose candidate sites is
+# clear stops the stage with its name, so that a later floorplan cannot bring
+# the setup loss back unseen. SPARE_CONE_CLEARANCE_UM sets another clearance
+# for the stage's fault case (make spare-clearance-fault-1g).
 proc port_cone_places {block port} {
     set places {}
     set seen {}
@@ -63,7 +66,11 @@ proc port_cone_places {block port} {
     return $places
 }
 set cone_places [port_cone_places $block m_axis_tready]
-set cone_clearance [expr {15 * $dbu}]
+set cone_clearance_um 15
+if {[info exists ::env(SPARE_CONE_CLEARANCE_UM)]} {
+    set cone_clearance_um $::env(SPARE_CONE_CLEARANCE_UM)
+}
+set cone_clearance [expr {round($cone_clearance_um * $dbu)}]
 proc clear_of_cone {x y} {
     global cone_places cone_clearance
     foreach place $cone_places {
@@ -96,6 +103,10 @@ foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store table
             set index [expr {$middle + ($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
             if {$index < 0 || $index >= [llength $chunk]} continue
             lassign [lindex $chunk $index] x y
+        }
+        if {![clear_of_cone $x $y]} {
+            puts "spares: ERROR: no candidate site of group $region$group in $unit lies $cone_clearance_um um clear of the m_axis_tready cone"
+            exit 1
         }
         lappend spares {*}[spare_group $block $region$group $reserve_masters $x $y [expr {3 * $dbu}] \
             [expr {2 * $site_width}] NULL NULL]
