@@ -28,3 +28,21 @@ power-breakdown-fault: tests/cases/power_truncated.py tests/cases/power_no_figur
 	! $(power_breakdown) $(POWER_FAULTS)/no_figures > $(POWER_FAULTS)/no_figures.log
 	grep "^POWER FAIL .*report.json has no figure power_mw" $(POWER_FAULTS)/no_figures.log
 	@echo "power-breakdown-fault: the breakdown failed on both faults, as it must"
+
+# registers behind clock gates in the engine, and the gates' enable duty in
+# sign-off's workload (from the engine's whole run of the same build)
+.PHONY: clock-gating clock-gating-fault
+clock-gating:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/clock_gating.py --netlist $(ENGINE_DIR)/final/engine.v \
+		--activity $(POWER_RUNS)/engine$(GRADE_SUFFIX)/activity/activity.tcl | tee $(POWER_DIR)/clock_gating$(GRADE_SUFFIX).txt
+
+# the gates' enable lines taken out of the activity must fail
+clock-gating-fault:
+	@mkdir -p $(POWER_FAULTS)
+	grep -v '\.ENA)"' $(POWER_RUNS)/engine$(GRADE_SUFFIX)/activity/activity.tcl > $(POWER_FAULTS)/no_enables.tcl
+	! cmp -s $(POWER_FAULTS)/no_enables.tcl $(POWER_RUNS)/engine$(GRADE_SUFFIX)/activity/activity.tcl
+	! python3 scripts/clock_gating.py --netlist $(ENGINE_DIR)/final/engine.v \
+		--activity $(POWER_FAULTS)/no_enables.tcl > $(POWER_FAULTS)/no_enables.log
+	grep -m1 "GATING FAIL gate .* has no enable activity" $(POWER_FAULTS)/no_enables.log
+	@echo "clock-gating-fault: the count failed on the activity without enables, as it must"

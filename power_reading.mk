@@ -62,15 +62,27 @@ reading_spef_engine = $(reading_root_$(1))/engine/final/engine.spef
 reading_spef_demapper = $(READING_DIR)/$(1)/demapper.spef
 reading_views = $(reading_root_$(1))/engine/views
 reading_extra_engine =
-reading_extra_demapper = POWER_LEFS=$(call reading_views,$(1))/engine.lef POWER_LIBS=$(call reading_views,$(1))/engine_$(2).lib
+reading_models_engine =
+reading_cone_engine =
+reading_cone_demapper = $(READING_DIR)/$(1)/demapper.cone.tsv
+reading_models_demapper = $(READING_DIR)/$(1)/models/engine_$(2).lib
+reading_extra_demapper = POWER_LEFS=$(call reading_views,$(1))/engine.lef POWER_LIBS=$(READING_DIR)/$(1)/models/engine_$(2).lib
 
-# $(call reading_timer,GRADE,LEVEL,SAIF,CORNER,MODE,RESULT,LOG,SPEF,LOAD)
+# memories' and partitions' models with clock-launched outputs made
+# combinational, which the timer needs to keep their outputs' activity
+READING_MACROS := fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x128
+READING_MACRO_LIBS := $(READING_MACROS:%=$(READING_DIR)/models/%.lib)
+$(READING_DIR)/models/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/power_reading.py
+	@mkdir -p $(@D)
+	python3 scripts/power_reading.py model --lib $< --out $@
+
+# $(call reading_timer,GRADE,LEVEL,SAIF,CORNER,MODE,RESULT,LOG,SPEF,LOAD,INSTANCE_TABLE)
 reading_timer = PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$(call reading_def_$(2),$(1)) \
 	POWER_SPEF=$(if $(8),$(8),$(call reading_spef_$(2),$(1))) POWER_SDC=constraints/$(2)$(reading_suffix_$(1)).sdc \
 	POWER_MODE=$(5) POWER_CORNER=$(4) POWER_SAIF=$(3) POWER_SCOPE=$(call reading_scope_$(2),$(9)) POWER_RESULT=$(6) \
-	$(call reading_extra_$(2),$(1),$(4)) openroad -no_splash -no_init -threads 1 -exit scripts/power_reading.tcl > $(7) 2>&1
+	POWER_MACRO_LIBS="$(READING_MACRO_LIBS)" $(if $(10),POWER_INSTANCES=$(10)) $(call reading_extra_$(2),$(1),$(4)) openroad -no_splash -no_init -threads 1 -exit scripts/power_reading.tcl > $(7) 2>&1
 
-.PHONY: power-reading power-reading-fault
+.PHONY: power-reading power-reading-fault power-locate
 
 # top parasitics, extracted from the final DEF
 define reading_grade
@@ -79,6 +91,18 @@ $(READING_DIR)/$(1)/demapper.spef: $(call reading_def_demapper,$(1)) scripts/top
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_DEF=$(call reading_def_demapper,$(1)) \
 		FLAT_ENGINE_LEF=$(call reading_views,$(1))/engine.lef FLAT_TOP_SPEF=$$@.new \
 		openroad -exit -no_splash scripts/top_parasitics.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	@mv $$@.new $$@
+
+$(READING_DIR)/$(1)/models/engine_%.lib: $(call reading_views,$(1))/engine_%.lib scripts/power_reading.py
+	@mkdir -p $$(@D)
+	python3 scripts/power_reading.py model --lib $$< --out $$@
+
+# fan-out cones of the top's memories, to locate a difference
+$(READING_DIR)/$(1)/demapper.cone.tsv: $(call reading_def_demapper,$(1)) scripts/power_cone.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CONE_DEF=$(call reading_def_demapper,$(1)) CONE_LEFS=$(call reading_views,$(1))/engine.lef \
+		CONE_MACROS='*.u_macro' CONE_OUT=$$@.new openroad -no_splash -no_init -threads 1 -exit scripts/power_cone.tcl > $$@.log 2>&1 \
+		|| { grep "CONE FAIL" $$@.log; exit 1; }
+	@grep -q "CONE DONE" $$@.log
 	@mv $$@.new $$@
 endef
 
@@ -108,8 +132,8 @@ $(READING_DIR)/$(1)/$(2)/$(3).saif $(READING_DIR)/$(1)/$(2)/$(3).sram.tsv: $(REA
 		--out $(READING_DIR)/$(1)/$(2)/$(3).saif --accesses $(READING_DIR)/$(1)/$(2)/$(3).sram.tsv
 
 $(READING_DIR)/$(1)/$(2)/$(3).typical.tsv: $(READING_DIR)/$(1)/$(2)/$(3).saif $(call reading_spef_$(3),$(1)) \
-		$(call reading_def_$(3),$(1)) scripts/power_reading.tcl
-	$$(call reading_timer,$(1),$(3),$$<,typical,$(reading_mode_$(2)),$$@.new,$$@.log,,$(2)) || { grep "POWER FAIL" $$@.log; exit 1; }
+		$(call reading_def_$(3),$(1)) scripts/power_reading.tcl $(READING_MACRO_LIBS) $(call reading_models_$(3),$(1),typical)
+	$$(call reading_timer,$(1),$(3),$$<,typical,$(reading_mode_$(2)),$$@.new,$$@.log,,$(2),$(READING_DIR)/$(1)/$(2)/$(3).instances.tsv) || { grep "POWER FAIL" $$@.log; exit 1; }
 	@grep "POWER READ" $$@.log
 	@mv $$@.new $$@
 
@@ -121,7 +145,7 @@ endef
 
 define reading_leakage
 $(READING_DIR)/$(1)/workload/$(2).slow.tsv: $(READING_DIR)/$(1)/workload/$(2).saif $(call reading_spef_$(2),$(1)) \
-		$(call reading_def_$(2),$(1)) scripts/power_reading.tcl
+		$(call reading_def_$(2),$(1)) scripts/power_reading.tcl $(READING_MACRO_LIBS) $(call reading_models_$(2),$(1),slow)
 	$$(call reading_timer,$(1),$(2),$$<,slow,func,$$@.new,$$@.log,,workload) || { grep "POWER FAIL" $$@.log; exit 1; }
 	@grep "POWER READ" $$@.log
 	@mv $$@.new $$@
@@ -129,6 +153,14 @@ $(READING_DIR)/$(1)/workload/$(2).slow.tsv: $(READING_DIR)/$(1)/workload/$(2).sa
 $(READING_DIR)/$(1)/$(2).agreement: $(READING_DIR)/$(1)/workload/$(2).json $(READING_BUILD)/signoff/$(2)$(reading_suffix_$(1))/report.json
 	python3 scripts/power_reading.py agree --reading $$< --report $(READING_BUILD)/signoff/$(2)$(reading_suffix_$(1))/report.json \
 		--tolerance $(READING_TOLERANCE) --out $$@
+
+# the workload's reading against sign-off's, instance by instance
+$(READING_DIR)/$(1)/$(2).locate.txt: $(READING_DIR)/$(1)/workload/$(2).typical.tsv \
+		$(READING_BUILD)/signoff/$(2)$(reading_suffix_$(1))/power/instances.tsv $(call reading_cone_$(2),$(1))
+	python3 scripts/power_reading.py locate --own $(READING_DIR)/$(1)/workload/$(2).instances.tsv \
+		--signoff $(READING_BUILD)/signoff/$(2)$(reading_suffix_$(1))/power/instances.tsv \
+		$(if $(call reading_cone_$(2),$(1)),--cone $(call reading_cone_$(2),$(1))) \
+		--accesses $(READING_DIR)/$(1)/workload/$(2).sram.tsv --out $$@
 endef
 
 $(foreach grade,$(READING_GRADES),$(eval $(call reading_grade,$(grade))))
@@ -142,15 +174,48 @@ READING_RESULTS := $(foreach grade,$(READING_GRADES),$(foreach load,$(READING_LO
 READING_AGREEMENTS := $(foreach grade,$(READING_GRADES),$(foreach level,$(READING_LEVELS),$(READING_DIR)/$(grade)/$(level).agreement))
 
 $(READING_DIR)/power.rst: $(READING_RESULTS) $(READING_AGREEMENTS)
-	python3 scripts/power_reading.py table --readings $(READING_RESULTS) --agreement $(READING_AGREEMENTS) --out $@
+	python3 scripts/power_reading.py table --readings $(READING_RESULTS) --agreement $(READING_AGREEMENTS) --out $@ \
+		--report $(foreach grade,$(READING_GRADES),$(foreach level,$(READING_LEVELS),\
+			$(level)$(reading_suffix_$(grade))=$(READING_BUILD)/signoff/$(level)$(reading_suffix_$(grade))/report.json))
 
 power-reading: $(READING_DIR)/power.rst
 
+# Agreement in sign between an earlier build (READING_BEFORE_BUILD, read into
+# READING_BEFORE_DIR by this file's rules) and this one, at each 1 GHz level.
+# The fault case gives the two readings exchanged, which must fail.
+READING_BEFORE_BUILD ?=
+READING_BEFORE_DIR ?= $(READING_BEFORE_BUILD)/power_reading
+reading_sign = python3 scripts/power_reading.py sign --name "$(1) 1g" \
+	--before $(READING_BEFORE_DIR)/1g/workload/$(1).json --after $(READING_DIR)/1g/workload/$(1).json \
+	--report-before $(READING_BEFORE_BUILD)/signoff/$(1)_1g/report.json --report-after $(READING_BUILD)/signoff/$(1)_1g/report.json
+
+.PHONY: power-sign power-sign-fault
+power-sign: $(READING_DIR)/1g/workload/engine.json $(READING_DIR)/1g/workload/demapper.json
+	@test -n "$(READING_BEFORE_BUILD)" || { echo "power-sign: READING_BEFORE_BUILD names no earlier build"; exit 1; }
+	$(call reading_sign,engine) --out $(READING_DIR)/1g/engine.sign
+	$(call reading_sign,demapper) --out $(READING_DIR)/1g/demapper.sign
+
+power-sign-fault: $(READING_DIR)/1g/workload/engine.json
+	@test -n "$(READING_BEFORE_BUILD)" || { echo "power-sign-fault: READING_BEFORE_BUILD names no earlier build"; exit 1; }
+	@mkdir -p $(READING_FAULTS)
+	! python3 scripts/power_reading.py sign --name "engine 1g exchanged" \
+		--before $(READING_DIR)/1g/workload/engine.json --after $(READING_BEFORE_DIR)/1g/workload/engine.json \
+		--report-before $(READING_BEFORE_BUILD)/signoff/engine_1g/report.json --report-after $(READING_BUILD)/signoff/engine_1g/report.json \
+		--out $(READING_FAULTS)/exchanged.sign > $(READING_FAULTS)/exchanged.log
+	grep -m1 "POWER FAIL sign: .* the two differ in sign" $(READING_FAULTS)/exchanged.log
+	@echo "power-sign-fault: the check failed on the exchanged readings, as it must"
+
+READING_LOCATIONS := $(foreach grade,$(READING_GRADES),$(foreach level,$(READING_LEVELS),$(READING_DIR)/$(grade)/$(level).locate.txt))
+power-locate: $(READING_LOCATIONS)
+
 # The reading must fail on the engine's SPEF with every other net taken out,
-# and on the workload's activity with every toggle count set to zero.
+# on the workload's activity with every toggle count set to zero, on a model
+# with no clock-launched arc left to change, and its location on an instance
+# table cut short.
 READING_FAULTS = $(READING_DIR)/faults
 
 power-reading-fault: $(READING_DIR)/1g/workload/engine.saif $(READING_DIR)/1g/workload/activity.saif \
+		$(READING_DIR)/1g/workload/engine.typical.tsv $(READING_DIR)/models/fakeram_256x128.lib \
 		tests/cases/power_spef_dropped.awk tests/cases/power_still.sed scripts/power_reading.tcl scripts/power_reading.py
 	@mkdir -p $(READING_FAULTS)
 	awk -f tests/cases/power_spef_dropped.awk $(call reading_spef_engine,1g) > $(READING_FAULTS)/dropped.spef
@@ -162,4 +227,11 @@ power-reading-fault: $(READING_DIR)/1g/workload/engine.saif $(READING_DIR)/1g/wo
 		--period-ns 1.0 --netlist $(call reading_netlist_engine,1g) --out $(READING_FAULTS)/still_engine.saif \
 		--accesses $(READING_FAULTS)/still.sram.tsv > $(READING_FAULTS)/still.log
 	grep -m1 "POWER FAIL .* holds no toggles under" $(READING_FAULTS)/still.log
-	@echo "power-reading-fault: the reading failed on the thinned SPEF and on the activity without toggles, as it must"
+	! python3 scripts/power_reading.py model --lib $(READING_DIR)/models/fakeram_256x128.lib --out $(READING_FAULTS)/twice.lib \
+		> $(READING_FAULTS)/twice.log
+	grep -m1 "POWER FAIL .* has no clock-launched arc" $(READING_FAULTS)/twice.log
+	head -n 1000 $(READING_DIR)/1g/workload/engine.instances.tsv > $(READING_FAULTS)/cut.instances.tsv
+	! python3 scripts/power_reading.py locate --own $(READING_FAULTS)/cut.instances.tsv \
+		--signoff $(READING_BUILD)/signoff/engine_1g/power/instances.tsv --out $(READING_FAULTS)/cut.locate.txt > $(READING_FAULTS)/cut.log
+	grep -m1 "POWER FAIL .* cells are in one table only" $(READING_FAULTS)/cut.log
+	@echo "power-reading-fault: the reading failed on the thinned SPEF, the activity without toggles, the model changed twice and the table cut short, as it must"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -213,6 +214,128 @@ def agree(args):
     print(f"POWER AGREE {line}")
 
 
+# Agreement in sign: between two builds of a level, the reading's logic
+# power must move the way sign-off's does.
+def sign(args):
+    readings = []
+    for path in (args.before, args.after):
+        if not Path(path).is_file():
+            fail(f"no reading {path}")
+        readings.append(json.loads(Path(path).read_text())["logic_mw"])
+    figures = []
+    for path in (args.report_before, args.report_after):
+        if not Path(path).is_file():
+            fail(f"no sign-off report {path}")
+        report = json.loads(Path(path).read_text()).get("figures", {})
+        if "power_mw" not in report or "macro_power_mw" not in report:
+            fail(f"{path} gives no power")
+        figures.append(report["power_mw"] - report["macro_power_mw"])
+    own = readings[1] - readings[0]
+    theirs = figures[1] - figures[0]
+    line = (f"{args.name}: own {readings[0]:.3f} -> {readings[1]:.3f} mW ({own:+.3f}), "
+            f"sign-off {figures[0]:.3f} -> {figures[1]:.3f} mW ({theirs:+.3f})")
+    Path(args.out).write_text(line + "\n")
+    if theirs == 0 or own == 0 or (own > 0) != (theirs > 0):
+        fail(f"sign: {line}, the two differ in sign")
+    print(f"POWER SIGN {line}")
+
+
+# A copy of a memory's or partition's timing model for the reading, with its
+# clock-launched output arcs made combinational. The timer keeps no activity
+# on the outputs of a model whose arcs are clock-launched, annotated or set,
+# and then none on the cells that they feed up to the next register either:
+# at the 1 GHz top that left 1,031 buffers and gates with no power (-0.263 mW).
+# The power figures and pins of the model are unchanged.
+def write_model(args):
+    source = Path(args.lib)
+    if not source.is_file():
+        fail(f"no timing model {source}")
+    text = gzip.open(source, "rt").read() if source.suffix == ".gz" else source.read_text()
+    text, changed = re.subn(r"(timing_type\s*:\s*)(rising_edge|falling_edge)(\s*;)", r"\1combinational\3", text)
+    if changed == 0:
+        fail(f"{source} has no clock-launched arc")
+    Path(args.out).write_text(text)
+    print(f"power model: {source.name}: {changed} clock-launched arcs made combinational")
+
+
+# Location of a difference: the reading's instance table against sign-off's,
+# cell by cell, split by the fan-out cones of the memories' outputs and, for
+# the rest, by unit.
+def read_instances(path):
+    if not Path(path).is_file():
+        fail(f"no instance table {path}")
+    table = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
+        fail(f"{path} is no instance table")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{path}:{number}: unparsed line")
+        try:
+            table[fields[0]] = (fields[1], float(fields[5]))
+        except ValueError:
+            fail(f"{path}:{number}: unparsed figure")
+    return table
+
+
+def locate(args):
+    mine = read_instances(args.own)
+    theirs = read_instances(args.signoff)
+    cells = {name: cell for name, (cell, _) in list(mine.items()) + list(theirs.items())
+             if re.search(r"_ASAP7_75t_[A-Z]+$", cell)}
+    missing = [name for name in cells if name not in mine or name not in theirs]
+    if len(missing) > args.missing_max * len(cells):
+        fail(f"{len(missing)} of {len(cells)} cells are in one table only, e.g. {missing[:3]}")
+    cones = {}
+    if args.cone:
+        lines = Path(args.cone).read_text().splitlines() if Path(args.cone).is_file() else []
+        if not lines or not lines[0].startswith("instance\tcell\tmemory"):
+            fail(f"no cone table {args.cone}")
+        for line in lines[1:]:
+            name, _, memory, *_ = line.split("\t")
+            cones.setdefault(name, set()).add(memory)
+    accesses = {row["instance"]: float(row["accesses_per_cycle"]) for row in read_table(args.accesses)} if args.accesses else {}
+
+    def power(table, name):
+        return 1000.0 * table[name][1] if name in table else 0.0
+
+    own_total = sum(power(mine, name) for name in cells)
+    their_total = sum(power(theirs, name) for name in cells)
+    groups = {}
+    for name in cells:
+        difference = power(mine, name) - power(theirs, name)
+        memories = cones.get(name)
+        if memories:
+            key = ("memory", " + ".join(sorted(memories)))
+        else:
+            key = ("unit", name.split(".")[0] if "." in name else "(top)")
+        entry = groups.setdefault(key, [0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += power(mine, name)
+        entry[2] += power(theirs, name)
+        entry[3] += difference
+    total = own_total - their_total
+    lines = [f"cells: {len(cells)} ({len(missing)} in one table only)",
+             f"own {own_total:.4f} mW, sign-off {their_total:.4f} mW, difference {total:+.4f} mW "
+             f"({100 * total / their_total:+.2f}%)", "",
+             "group\tcells\town_mw\tsignoff_mw\tdifference_mw\tshare_of_difference\taccesses_per_cycle"]
+    for (kind, name), (count, own, sign, difference) in sorted(groups.items(), key=lambda item: item[1][3]):
+        use = ""
+        if kind == "memory":
+            use = " ".join(f"{accesses[memory]:.4f}" if memory in accesses else "-" for memory in name.split(" + "))
+        lines.append(f"{kind}: {name}\t{count}\t{own:.4f}\t{sign:.4f}\t{difference:+.4f}\t"
+                     f"{100 * difference / total if total else 0:.1f}%\t{use}")
+    lines += ["", "largest differences", "instance\tcell\town_mw\tsignoff_mw\tdifference_mw"]
+    largest = sorted(cells, key=lambda name: -abs(power(mine, name) - power(theirs, name)))[:args.largest]
+    for name in largest:
+        lines.append(f"{name}\t{cells[name]}\t{power(mine, name):.5f}\t{power(theirs, name):.5f}\t"
+                     f"{power(mine, name) - power(theirs, name):+.5f}")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[:3]))
+    print(f"POWER LOCATED {args.out}")
+
+
 LOADS = [("workload", "Workload run"), ("stream", "Full load"), ("idle", "Idle"), ("shift", "Scan shift")]
 
 
@@ -221,6 +344,15 @@ def table(args):
     for path in args.readings:
         reading = json.loads(Path(path).read_text())
         readings[(reading["grade"], reading["level"], reading["load"])] = reading
+    reports = {}
+    for entry in args.report or []:
+        name, _, path = entry.partition("=")
+        if not Path(path).is_file():
+            fail(f"no sign-off report {path}")
+        figures = json.loads(Path(path).read_text()).get("figures", {})
+        if "power_mw" not in figures or "macro_power_mw" not in figures:
+            fail(f"{path} gives no power")
+        reports[name] = figures
     rows = []
     for grade in ("1g", "900m"):
         for level in ("engine", "demapper"):
@@ -229,21 +361,35 @@ def table(args):
                 if reading is None:
                     continue
                 leakage = reading.get("logic_leakage_ss_mw")
+                memory_leakage = reading.get("sram_leakage_ss_mw")
                 rows.append([
                     f"``{level}{'_1g' if grade == '1g' else ''}``", title,
                     f"{reading['logic_mw']:.2f}", f"{reading['sram_mw']:.2f}", f"{reading['total_mw']:.2f}",
-                    f"{reading['vdd_ma']:.1f}", f"{leakage:.3f}" if leakage is not None else "",
-                    reading["build"]])
-    header = ["Level", "Workload", "Logic (mW)", "SRAM (mW)", "Total (mW)", "VDD (mA)", "Leakage SS (mW)", "Run"]
+                    f"{reading['vdd_ma']:.1f}",
+                    f"{leakage:.3f}" if leakage is not None else "",
+                    f"{memory_leakage:.3f}" if memory_leakage is not None else ""])
+    header = ["Level", "Load", "Logic (mW)", "Memories (mW)", "Total (mW)", "VDD, VSS (mA each)",
+              "Logic leakage SS (mW)", "Memory leakage SS (mW)"]
+    lines = rst_table(header, rows)
+    if reports:
+        rows = []
+        for name, figures in reports.items():
+            rows.append([f"``{name}``", f"{figures['power_mw']:.3f}", f"{figures['macro_power_mw']:.3f}",
+                         f"{figures['power_mw'] - figures['macro_power_mw']:.3f}"])
+        lines += [""] + rst_table(["Sign-off run", "power_mw", "macro_power_mw", "logic (mW)"], rows)
+    agreement = [Path(path).read_text().strip() for path in args.agreement]
+    Path(args.out).write_text("\n".join(lines) + "\n\n" + "\n".join(f"- {line}" for line in agreement) + "\n")
+    print(Path(args.out).read_text())
+
+
+def rst_table(header, rows):
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
         lines.append(" ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
-    agreement = [Path(path).read_text().strip() for path in args.agreement]
-    Path(args.out).write_text("\n".join(lines) + "\n\n" + "\n".join(f"- {line}" for line in agreement) + "\n")
-    print(Path(args.out).read_text())
+    return lines
 
 
 def main():
@@ -281,13 +427,36 @@ def main():
     agreement.add_argument("--tolerance", type=float, default=0.02)
     agreement.add_argument("--out", required=True)
 
+    signs = commands.add_parser("sign")
+    signs.add_argument("--name", required=True)
+    signs.add_argument("--before", required=True, help="the reading of the earlier build")
+    signs.add_argument("--after", required=True)
+    signs.add_argument("--report-before", required=True, help="sign-off's report.json of the earlier build")
+    signs.add_argument("--report-after", required=True)
+    signs.add_argument("--out", required=True)
+
+    model = commands.add_parser("model")
+    model.add_argument("--lib", required=True)
+    model.add_argument("--out", required=True)
+
+    where = commands.add_parser("locate")
+    where.add_argument("--own", required=True, help="the reading's instance table")
+    where.add_argument("--signoff", required=True, help="sign-off's power/instances.tsv of the same build")
+    where.add_argument("--cone", help="memories' fan-out cones (scripts/power_cone.tcl)")
+    where.add_argument("--accesses", help="the reading's memory accesses")
+    where.add_argument("--missing-max", type=float, default=0.001)
+    where.add_argument("--largest", type=int, default=20)
+    where.add_argument("--out", required=True)
+
     rst = commands.add_parser("table")
     rst.add_argument("--readings", nargs="+", required=True)
     rst.add_argument("--agreement", nargs="*", default=[])
+    rst.add_argument("--report", nargs="*", help="NAME=report.json of a whole sign-off run")
     rst.add_argument("--out", required=True)
 
     args = parser.parse_args()
-    {"files": write_files, "saif": fix_saif, "summary": summarize, "agree": agree, "table": table}[args.command](args)
+    {"files": write_files, "saif": fix_saif, "summary": summarize, "agree": agree, "sign": sign, "model": write_model, "locate": locate,
+     "table": table}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -19,7 +19,35 @@ set ::env(SIGNOFF_ROLE) typical
 if {[info exists ::env(POWER_CORNER)]} {
     set ::env(SIGNOFF_ROLE) $::env(POWER_CORNER)
 }
-source flow/libraries.tcl
+# The cells' views are the flow's (flow/libraries.tcl, less its memories). The
+# memories come as copies of their models from POWER_MACRO_LIBS, with
+# clock-launched outputs made combinational (power_reading.py model), since the
+# timer keeps no activity on clock-launched outputs of a model nor on the
+# cells that they feed up to the next register.
+if {![info exists ::env(POWER_MACRO_LIBS)]} {
+    fail "POWER_MACRO_LIBS is not set"
+}
+set platform $::env(PLATFORM_DIR)
+set corner [dict get {slow SS typical TT fast FF} $::env(SIGNOFF_ROLE)]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46 fakeram_256x128} {
+    read_lef $platform/lef/$macro.lef
+}
+foreach vt {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+foreach lib $::env(POWER_MACRO_LIBS) {
+    if {![file exists $lib]} {
+        fail "no memory model $lib"
+    }
+    read_liberty $lib
+}
 
 # partitions placed in the level, with their pin loads
 if {[info exists ::env(POWER_LEFS)]} {
@@ -79,6 +107,13 @@ if {[info exists ::env(POWER_MODE)]} {
     set ::env(MODE) $::env(POWER_MODE)
 }
 source $::env(POWER_SDC)
+# The clocks' activity comes from the simulation like every other net's.
+# Defined clocks would run through the memories' outputs, now combinational,
+# and give the logic behind them the clock's activity.
+foreach clock [all_clocks] {
+    puts "power: clock [get_name $clock] left to its simulated activity"
+}
+delete_clock [all_clocks]
 
 # activity
 if {[info exists ::env(POWER_SAIF)]} {
@@ -127,6 +162,23 @@ set logic [expr {[milliwatts $groups Total 3] - [milliwatts $groups Macro 3] - [
 set leakage [expr {[milliwatts $groups Total 2] - [milliwatts $groups Macro 2] - [milliwatts $groups Pad 2]}]
 if {![string is double -strict $logic] || $logic <= 0} {
     fail "logic power reads $logic mW"
+}
+
+# power of each instance, to be set beside sign-off's table
+if {[info exists ::env(POWER_INSTANCES)]} {
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    set listed 0
+    foreach inst [sta::network_leaf_instances] {
+        set figures [sta::instance_power $inst [sta::cmd_scene]]
+        if {[llength $figures] != 4} {
+            fail "no power of instance [get_full_name $inst]"
+        }
+        puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}$figures] \t]
+        incr listed
+    }
+    close $table
+    puts "power: $listed instances listed in [file tail $::env(POWER_INSTANCES)]"
 }
 
 set window 0
