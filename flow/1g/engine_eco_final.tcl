@@ -10,8 +10,59 @@ set_thread_count $::env(FLOW_THREADS)
 set rules $platform/rcx_patterns.rules
 
 # checks of the spliced layout
-# Nothing is mended here, since a repair would reroute on any layer.
+# Nothing is rerouted here, since a repair would reroute on any layer.
 check_placement
+set route_report $out/eco_spliced_drc.rpt
+source $::env(FLOW_HOOKS)/route_verify.tcl
+
+# minimum-area patches
+# Where the spliced wiring leaves a shape under its layer's minimum area, the
+# shape is lengthened along the layer's direction on its own track until it
+# meets it, and the wiring is checked again. On the release 1.3 base the cut
+# of a tie net's branch to a spare that joins the cone left such a shape: a
+# via stack on spare_lane1_tie1_net with 3 nm of M3 between its vias (18 x 34
+# nm of metal against 666 nm2). M1 shapes are cell pins and are not patched.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set report [open $route_report]
+set patches 0
+set kind ""
+set net_name ""
+while {[gets $report line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} {
+        set net_name ""
+    } elseif {[regexp {srcs: net:(\S+)$} $line -> net_name]} {
+    } elseif {$kind eq "Min Area" && [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} {
+        if {$layer_name eq "M1"} continue
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: minimum area on $layer_name at ($x1, $y1) of '$net_name', which has no wiring to lengthen"
+        }
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set width [$layer getWidth]
+        lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        # the length along the layer that gives the area, with one unit spare
+        set length [expr {int(ceil(double([$layer getArea]) / $width)) + 1}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $layer ROUTED
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set grow [expr {max(0, $length - ($y2 - $y1))}]
+            set x [expr {($x1 + $x2) / 2}]
+            $encoder addPoint $x [expr {$y1 - ($grow + 1) / 2 + $width / 2}]
+            $encoder addPoint $x [expr {$y2 + $grow / 2 - $width / 2}]
+        } else {
+            set grow [expr {max(0, $length - ($x2 - $x1))}]
+            set y [expr {($y1 + $y2) / 2}]
+            $encoder addPoint [expr {$x1 - ($grow + 1) / 2 + $width / 2}] $y
+            $encoder addPoint [expr {$x2 + $grow / 2 - $width / 2}] $y
+        }
+        $encoder end
+        incr patches
+        puts "eco: $net_name lengthened on $layer_name at ([expr {$x1 / double($dbu)}], [expr {$y1 / double($dbu)}]) to $length database units"
+    }
+}
+close $report
+puts "eco: $patches minimum-area patches"
 set route_report $out/eco_final_drc.rpt
 source $::env(FLOW_HOOKS)/route_verify.tcl
 check_antennas
