@@ -194,17 +194,17 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - Tree changes were bounded by the 90 ps port-register budget across the levels, but sign-off fails a port register more than 50 ps from its level's mean and a clock pin with more than 60 ps of slew.
      - high
      - Tree changes are bounded by 50 ps per level at the port registers and 60 ps of clock slew, with the port-clock step and flat hold at FF run again after each change.
-     - ``signoff run --only power,clocks`` on each trial tree (kept tree: clock slew 40.6 ps, port registers within 10.5 ps); the whole run of ``engine_1g``; ``make flat-timing-1g`` (planned)
+     - ``signoff run --only power,clocks`` on each trial tree (kept tree: clock slew 40.6 ps, port registers within 10.5 ps); the whole run of ``engine_1g``; ``make flat-timing-1g``
    * - DR35
      - A 5% agreement on the total is larger than the recovery aimed at, and the fixed SRAM figure hides an error in logic power. Carried into idle and shift, the fixed SRAM figures add power that the SRAMs do not draw.
      - medium
      - The own reading agrees with sign-off's logic power within 2% and with its differences in sign. The own idle and shift figures scale SRAM power by accesses and clock.
-     - the integration notes' power table (planned)
+     - the integration notes' power table (Power by load), ``make power-reading``, ``make power-locate`` and ``make power-sign``
    * - DR36
      - Leakage at the typical corner is too small for a threshold-voltage swap to show, and new RVT libraries in the shared list would let the 900 MHz repairs pick new masters.
      - medium
      - Threshold voltage is not a lever. Leakage is reported at the slow corner. Any setting of the recovery is read by the 1 GHz stages alone (the clustered tree hook is named only by the 1 GHz engine).
-     - ``make frozen-layouts`` (planned for the release 1.3 record); the integration notes' leakage figures (planned)
+     - ``make frozen-layouts`` in the release 1.3 record; the integration notes' leakage figures at SS (Power by load)
    * - DR37
      - Release 1.2 changed the top's placement and its hold margin at once, so a fix of either alone may not be the cause, and useful skew or fewer hold buffers on inputs timed from the clock's mean arrival only trade hold for setup.
      - medium

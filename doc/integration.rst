@@ -126,6 +126,61 @@ Both levels meet their share, and the drops of the top and of an engine add to a
 The block total counts each engine at the 61.37 mW of the engine's run, so the top's logic and SRAMs draw about 41 mW.
 Both figures are estimates, because the SRAM power rests on the macros' typical Liberty views and the specification's per-macro figures, and the activity comes from a simulation without cell delays.
 The sign-off runs are recorded in ``runs/signoff.csv``.
+Sign-off's ``power_mw`` counts each memory twice: the instance power of its Liberty model, which does not follow the accesses, and the specification's per-macro figure added to every instance.
+Its ``macro_power_mw`` holds both, and at the top also the four engines' own power, so the logic power of a level is ``power_mw`` less ``macro_power_mw``.
+
+Power by load
+-------------
+
+The table gives each level of both grades under four loads at TT, as read by the project's own power reading (``make power-reading``, scripts at commit 7e90672) on the final layouts of the release 1.3 record build (a clean clone of commit 0dcc97f, whose 900 MHz layouts are those of release 1.0.1).
+The activity is a gate-level simulation of the final netlists of the grade, all four engines in the top, and the power is read with the layouts' parasitics at TT, 0.7 V.
+
+- Workload run: sign-off's own workload, read whole (7,446 cycles).
+- Full load: codewords pushed back to back with the output always ready, every lane busy, over 2,000 cycles after the table is loaded (1,662 egress beats).
+- Idle: clocks running, the table loaded and ``enable`` set, no groups, over 2,000 cycles.
+- Scan shift: ``scan_en`` at 1 and random data into every chain, both clocks at 100 MHz, over 2,000 cycles after 3,000 cycles that fill the chains.
+
+Logic is every standard cell of the level, clock tree included; a top's figure leaves out its engines, which the engine rows give for each one.
+Memories are the specification's per-macro figures (2.5 mW for a 64x256 or 256x128 macro and 1 mW for a 64x64 or 32x46 macro, given at 900 MHz) scaled by each macro's accesses per cycle and its clock, so an idle memory draws nothing in this column.
+The supply is one rail pair, ``VDD`` at 0.7 V and ``VSS``, and the current is the same in both.
+Leakage is read at SS on the workload's activity: logic from the cells' slow views, memories from their models' leakage.
+
+=============== ============ ========== ============= ========== ================== ===================== ======================
+Level           Load         Logic (mW) Memories (mW) Total (mW) VDD, VSS (mA each) Logic leakage SS (mW) Memory leakage SS (mW)
+=============== ============ ========== ============= ========== ================== ===================== ======================
+``engine_1g``   Workload run 11.34      2.15          13.49      19.3               0.280                 1.160
+``engine_1g``   Full load    18.22      14.90         33.11      47.3
+``engine_1g``   Idle         9.86       0.00          9.86       14.1
+``engine_1g``   Scan shift   2.32       0.96          3.28       4.7
+``demapper_1g`` Workload run 12.11      0.41          12.52      17.9               0.760                 0.773
+``demapper_1g`` Full load    20.89      0.34          21.23      30.3
+``demapper_1g`` Idle         10.55      0.00          10.55      15.1
+``demapper_1g`` Scan shift   4.67       0.83          5.51       7.9
+``engine``      Workload run 10.52      1.94          12.45      17.8               0.271                 1.160
+``engine``      Full load    16.68      13.35         30.03      42.9
+``engine``      Idle         9.17       0.00          9.17       13.1
+``engine``      Scan shift   2.36       0.95          3.31       4.7
+``demapper``    Workload run 10.90      0.37          11.26      16.1               0.637                 0.773
+``demapper``    Full load    18.55      0.30          18.85      26.9
+``demapper``    Idle         9.53       0.00          9.53       13.6
+``demapper``    Scan shift   4.59       0.82          5.41       7.7
+=============== ============ ========== ============= ========== ================== ===================== ======================
+
+Sign-off's whole runs of the same build, on its workload:
+
+===============  ===========  ================  ===========
+sign-off run     power_mw     macro_power_mw    logic (mW)
+===============  ===========  ================  ===========
+``engine_1g``    67.734       56.547            11.186
+``demapper_1g``  316.659      304.552           12.107
+``engine``       61.371       50.980            10.391
+``demapper``     286.734      275.795           10.939
+===============  ===========  ================  ===========
+
+In the engine's ``power_mw`` at 1 GHz, 41.55 mW is the memories' Liberty power and 15.0 mW their fixed figures; at the top, 270.93 mW is the four engines' runs, 16.94 mW the top memories' Liberty power and 16.68 mW their fixed figures (``make power-breakdown-1g``).
+The reading agrees with sign-off's logic power within 2% at every level: engines +1.35% (1 GHz) and +1.19% (900 MHz), tops +0.06% and -0.37%.
+Between release 1.2 and release 1.3 it moves the 1 GHz levels the way sign-off does (engine -0.349 mW against -0.355 mW, top -0.024 mW against -0.027 mW; ``make power-sign``).
+All these figures are estimates: the activity comes from a simulation without cell delays, and the memories' power from the specification's figures.
 
 Scan
 ====
@@ -299,18 +354,20 @@ The engine's timing models of this grade are written with the inputs of a gate t
 The engine pins of the 1 GHz engine carry input and output delays of 600 ps inside the top, and the reset inputs are bounded to 1,000 ps from the pin (the Daisywheel-SDM Specification, section Speed grade at 1 GHz).
 Macro power at 1 GHz is 2.78 mW for each 64x256 or 256x128 macro and 1.11 mW for each 64x64 or 32x46 macro.
 
-The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins.
-``ctrl_clk`` must therefore reach its pin no more than 15 ps after the ``clk`` edge that it rises with, and no more than 55 ps before it.
+The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins (``make handoff-check-1g`` in the release 1.3 record build).
+``ctrl_clk`` must therefore reach its pin no more than 2 ps after the ``clk`` edge that it rises with, and no more than 52 ps before it.
+Release 1.2 allowed 15 ps after; the release 1.3 top, whose hold repair aims 20 ps clear only into ``ctrl_clk`` registers, keeps 2.0 ps at SS on a ``clk`` to ``ctrl_clk`` path, so the chip must deliver the two clocks together within that.
 
 ==========================  ==============  ==============  ==============  ==============
 crossing                    setup, SS (ps)  hold, SS (ps)   setup, FF (ps)  hold, FF (ps)
 ==========================  ==============  ==============  ==============  ==============
-``clk`` to ``ctrl_clk``     543.9           15.0            697.1           30.0
-``ctrl_clk`` to ``clk``     109.6           162.4           515.1           55.7
+``clk`` to ``ctrl_clk``     536.3           2.0             712.9           20.5
+``ctrl_clk`` to ``clk``     194.1           129.1           556.1           52.9
 ==========================  ==============  ==============  ==============  ==============
 
-The read-back of the 1 GHz base views gives a worst setup slack at SS of 90.9 ps for the engine and 59.1 ps for the top, and a hold slack at FF of 6.6 ps and 2.8 ps.
-Sign-off's whole runs read 95.2 ps and 61.3 ps in setup, and 7.2 ps and 3.9 ps in hold, on its own extraction, so the hand-off's router extraction is on the safe side at this grade in both setup and hold.
+The read-back of the 1 GHz base views gives a worst setup slack at SS of 76.3 ps for the engine and 80.1 ps for the top, and a hold slack at FF of 8.3 ps and 6.4 ps.
+Sign-off's whole runs read 82.8 ps and 83.6 ps in setup, and 8.0 ps and 8.1 ps in hold, on its own extraction, so the hand-off's router extraction is on the safe side at this grade but for the engine's hold at FF, which it reads 0.3 ps better than sign-off.
+The ECO views read the same but for the engine's setup at SS (76.0 ps).
 
 Spare cells of the 1 GHz grade
 ==============================

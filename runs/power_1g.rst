@@ -1,5 +1,5 @@
-Power at 1 GHz (release 1.3, in progress)
-=========================================
+Power at 1 GHz (release 1.3)
+============================
 
 Release 1.3 recovers the power of the 1 GHz grade and mends the top's setup
 at SS, which fell from +61.3 ps (release 1.1) to +17.7 ps (release 1.2).
@@ -9,9 +9,9 @@ judged by sign-off's own checks, ``signoff run --only power`` (with
 and extracted database, each in a folder of its own. The kept changes were
 then built by ``make engine-1g gds-demapper-1g eco-engine-1g eco-demapper-1g``
 at commit 0ef8178 and given whole sign-off runs of ``engine_1g`` and
-``demapper_1g``. No ``make signoff SIGNOFF_FLAGS=--record`` run on a clean
-checkout has been made for this release yet, so none of these figures is a
-recorded one.
+``demapper_1g``. The release 1.3 record (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 0dcc97f, runs/release.rst)
+rebuilt the same layouts and gave the same figures.
 
 What sign-off's power figure holds
 ----------------------------------
@@ -134,6 +134,17 @@ the 50 ps bar, which it had left at 0 ps. Sign-off's timing of that top
 gave +75.5 ps at SS and +7.6 ps of hold at FF, and its power check read
 318.011 mW, logic 12.041 mW against 12.134 mW, with the release 1.2 engine.
 
+The search for a clear site stops the place stage, naming the group, when
+no candidate of a group's share lies 15 um clear of the cone, where it
+placed the group at its last candidate before; so a later floorplan cannot
+bring the loss back unseen. ``make spare-clearance-fault-1g`` runs the place
+stage with a clearance of 100,000 um, which no site can meet, and sees it
+stop on the first group (``spares: ERROR: no candidate site of group
+ingress0 in u_ingress lies 100000 um clear of the m_axis_tready cone``). At
+15 um every group finds a clear site, and the placement came out byte for
+byte as before the change (a place stage run beside the commit 0ef8178
+build).
+
 Whole runs of the kept changes
 ------------------------------
 
@@ -171,21 +182,106 @@ by 1.446 mW, against four times the engine's 0.354 mW. The power part of
 The ECO engine rebuilt on the new base passes ``make eco-targets-1g``
 (135 spares used, no cell added, removed, moved or resized).
 
+Its first whole run, in the release 1.3 record, failed sign-off's routing
+check on one shape::
+
+    FAIL  routing      4 of 5 items passed, 228 s
+            fail rules/Min_Area/M3: 1 in .../engine_1g_eco/routing/violations.txt: spare_lane1_tie1_net at 102.321 74.748 um
+
+The ECO's cut takes the branch of a spare's tie net off where the spare
+joins the cone. On the new base it left a via stack of V2 and V3 on
+``spare_lane1_tie1_net`` with 3 nm of M3 between the vias, 18 x 34 nm of
+metal against the 666 nm2 minimum; the router, which holds every net but
+the rerouted ones, reported it and left it. The ECO's final stage now
+lengthens such a shape along its layer's direction on its own track until
+it meets the minimum area (here by 2 nm at each end, 18 x 38 nm) and
+checks the wiring again (commit 083000f). Sign-off's routing check of the
+patched layout passed in a run of its own, and the 1 GHz ECO levels,
+rebuilt in the record build, then passed their whole runs with
+``--record``: ``engine_1g_eco`` 29 passed, ``demapper_1g_eco`` 30 passed,
+with the figures of the first runs.
+
+The own power reading at the tops
+---------------------------------
+
+``make power-reading`` read both tops 2.59% (1 GHz) and 2.35% (900 MHz)
+below sign-off's logic power on release 1.2's build, against a bar of 2%,
+and that difference had been put down to the unused table sets' memory
+outputs. ``make power-locate`` now sets the reading's power of every
+instance beside sign-off's ``power/instances.tsv`` of the same build, and
+splits the difference by the fan-out cones of the top's six memories (each
+memory's read-data registers and the logic behind them, from
+scripts/power_cone.tcl). On the 1 GHz top of the commit 0ef8178 build, with
+the reading as it stood::
+
+    own 11.8064 mW, sign-off 12.1071 mW, difference -0.3007 mW (-2.48%)
+    cone of table set 3 (unused, 0.0003 accesses a cycle)   342 cells  -0.0118 mW   3.9%
+    cone of table set 2 (unused, 0.0003 accesses a cycle)   284 cells  -0.0116 mW   3.9%
+    cone of table set 0 (0.0774 accesses a cycle)           270 cells  -0.0113 mW   3.7%
+    cone of the egress buffer                               924 cells  -0.0108 mW   3.6%
+    cone of the ingress buffer                             1257 cells  -0.0100 mW   3.3%
+    cone of table set 1 (0.0430 accesses a cycle)           209 cells  -0.0085 mW   2.8%
+
+The unused sets' cones hold 7.8% of the difference, no more than the used
+sets' cones, so the memory outputs were not the cause. The largest share,
+0.263 mW or 87% of it, lay in 1,031 cells that read no power at all in the
+reading and up to 0.9 uW each in sign-off: 668 repair buffers
+(``rebuffer*``), 164 slew buffers, 144 channel-mouth buffers, 5 ``remap*``
+gates and 50 other gates. Their pins carried no activity in the timer
+although the simulation's SAIF gives their toggles, and activity set on
+them by hand did not hold either. They lie behind the clock-launched
+outputs of the engine's timing model and of the memories' models (for
+example ``u_engine_1/llr_cell[2]``, ``remap8297``, ``_35983_``): once the
+outputs' arcs were made combinational in a copy of the model, the activity
+of the SAIF held. With the clocks still defined, those arcs carried the
+clock into the logic (24.18 mW), so the reading now leaves the clocks to
+their simulated activity, like every other net. The stimulus is unchanged.
+
+Readings of the workload against sign-off's whole runs, after the change:
+
+===============================  ===============  ===============  ========
+level, build                     own (mW)         sign-off (mW)    agree
+===============================  ===============  ===============  ========
+``engine_1g``, release 1.2       11.686           11.541           +1.26%
+``demapper_1g``, release 1.2     12.138           12.134           +0.03%
+``engine``, release 1.2          10.515           10.391           +1.19%
+``demapper``, release 1.2        10.899           10.939           -0.37%
+``engine_1g``, commit 0ef8178    11.337           11.186           +1.35%
+``demapper_1g``, commit 0ef8178  12.114           12.107           +0.06%
+===============================  ===============  ===============  ========
+
+After the change the top's difference is +0.0069 mW, spread over the units
+(largest, the egress, -0.023 mW).
+
+Agreement in sign
+-----------------
+
+``make power-sign`` (with ``READING_BEFORE_BUILD`` naming release 1.2's
+record build) compares the reading's step between two builds with
+sign-off's, at each 1 GHz level. From release 1.2 to the commit 0ef8178
+build::
+
+    POWER SIGN engine 1g: own 11.686 -> 11.337 mW (-0.349), sign-off 11.541 -> 11.186 mW (-0.355)
+    POWER SIGN demapper 1g: own 12.138 -> 12.114 mW (-0.024), sign-off 12.134 -> 12.107 mW (-0.027)
+
+Both move the same way, by steps within 0.006 mW of each other. Its fault
+case (``make power-sign-fault``, the two engine readings exchanged) fails
+as it must.
+
 Not done or not met
 -------------------
 
-- Engine logic power 11.186 mW against the 10.964 mW target (5%); missed.
-- The issue's own figures (53.09 mW less 5%, 50.4 mW) take the memories'
+- Engine logic power 11.186 mW against the 10.964 mW target (5%); missed
+  and listed in signoff/pending. 3,990 of the engine's 4,948 registers
+  (80.6%) sit behind clock gates, but sign-off's workload holds the three
+  lane gates (3,906 registers) enabled all the time and the three output
+  gates (84 registers) 14.0% of it, 0.982 weighted by registers (``make
+  clock-gating-1g`` on the record build), so gating saves almost nothing on
+  that workload, beside the 6.29 mW of register internal power.
+- The plan's first figures (53.09 mW less 5%, 50.4 mW) took the memories'
   Liberty power for logic; read that way the target cannot be met by any
-  layout change, since 41.55 mW of it is fixed by the memory models.
-- No clean-checkout record run, no whole runs of the ECO configurations,
-  no hand-off views, scan flush or whole targets check on the new layouts,
-  and no release runs for 1.3.
-- ``make power-reading`` was run on release 1.2's build only. The engines
-  agree with sign-off's logic power (+1.43% at 1 GHz, +1.35% at 900 MHz);
-  the tops read 2.59% and 2.35% low, all of it in combinational power
-  behind the unused table sets, whose memory outputs the two simulators
-  settle to different values when nothing is read. The target therefore
-  stops at its agreement step, and its idle, shift and leakage figures are
-  not yet in the integration notes. Its check of sign-off's difference
-  between two steps has not been run.
+  layout change, since 41.55 mW of it is fixed by the memory models
+  (design review DR38).
+- The own reading's 1 GHz figures are of the commit 0ef8178 build and of
+  the release 1.3 record build (the same layouts, the same figures); its
+  900 MHz figures are of the frozen layouts.

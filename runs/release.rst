@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit RELEASE_COMMIT. Its RTL, scripts and constraints are
+those of commit 0dcc97f, from which both levels of both revisions of both
+speed grades were rebuilt and signed off, but for the 1 GHz ECO's final
+stage, which commit 083000f changed; the commits after it add the recorded
+figures, records and documents, and the own power reading's scripts
+(7e90672), which no layout or sign-off run reads. Release 1.3 recovers power
+in the 1 GHz engine's clock tree, mends the 1 GHz top's setup at SS, and
+gives the integration notes a power table by load (design review DR33 to
+DR38, run record power_1g.rst).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 0dcc97f rebuilt
+every level from RTL to GDS and ran the eight whole sign-off runs with
+``--record`` from 16:11 to 18:04 UTC, beside other work on the machine::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF FAIL engine_1g (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL demapper_1g (not signed off): 28 passed; failed: record; open: levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL engine_1g_eco (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL demapper_1g_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+``engine_1g`` and ``demapper_1g`` failed only on the pending rows
+``engine_1g:record`` and ``demapper_1g:record``, which the run left with
+nothing to hold once it had written the figures (``fail pending/*: nothing
+fails under the pending row engine_1g:record: remove the row``); the top's
+``levels`` was open because it reads the engine's verdict. ``engine_1g_eco``
+failed sign-off's routing check on one M3 shape under the minimum area,
+left by the ECO's cut of a tie net (power_1g.rst, Whole runs of the kept
+changes), and ``demapper_1g_eco`` failed ``levels`` because it reads that
+verdict. Commit 083000f makes the ECO's final stage lengthen such a shape;
+``make eco-engine-1g eco-demapper-1g`` rebuilt the 1 GHz ECO levels in the
+record build at that commit, and their whole runs with ``--record`` passed
+with the same figures::
+
+    SIGNOFF PASS engine_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Commit 1fae719 takes the recorded figures (runs/signoff.csv: the 1 GHz
+rows changed, the 900 MHz rows did not) and drops the three stale pending
+rows. The project's own checks of the record run (``make -k`` of both
+grades' lists) ran from 18:04 to 19:38 UTC; the 1 GHz checks ran after the
+ECO rebuild, on the patched ECO. All passed but one, ``check-targets-1g``,
+whose only miss is the listed engine power target::
+
+    FROZEN PASS 9 layouts as in release 1.0.1
+    frozen-layouts-fault: the check failed on the moved cell and on the shifted shape, as it must
+    FLAT PASS func.slow / func.fast / shift.slow / shift.fast   (each grade; 1 GHz +76.3 ps setup at SS, +8.3 ps hold at FF)
+    TARGETS PASS                                                (900 MHz)
+    FAIL  logic power, engine     11.186 mW, at most 10.964 mW (5% below 11.541)
+    TARGETS FAIL: 1 of the targets missed or not measured      (1 GHz; the other 34 pass)
+    SCAN PASS on every chain of the eight final netlists
+    ECO TARGETS PASS                                            (each grade, metal-only at 1 GHz)
+    base: 14 read-back sessions passed / eco: 14 read-back sessions passed   (each grade)
+    spare-clearance-fault: the place stage stopped on the clearance no site can meet, as it must
+    power-breakdown-fault: the breakdown failed on both faults, as it must   (each grade)
+
+and every other fault case failed on its bad input, as it must. ``make
+signoff`` therefore ended with exit 2.
+
+The clone was then fast-forwarded to 1fae719 and ``signoff run
+signoff/NAME.toml -j 12 --release`` ran on each configuration in that build,
+the four ECO configurations beside the own checks and the four base ones
+after them, from 18:59 to RELEASE_END UTC::
+
+RELEASE_LINES
+
+The verdict lines of every run are in runs/excerpts/. The own power reading
+(``make power-reading`` with scripts of 7e90672) was read from this build
+for the integration notes' power table.
+
 Release 1.2
 -----------
 

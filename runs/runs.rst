@@ -26,7 +26,7 @@ top 1 GHz              signoff   +61.3        0          +3.9        0         0
 engine 1 GHz, ECO      signoff   +95.3        0          +7.0        0         0         3,529        speed_grade_1g.rst
 top 1 GHz, ECO         signoff   +61.3        0          +3.9        0         0         6,182        speed_grade_1g.rst
 engine 1 GHz, spares   signoff   +102.9       0          +5.5        0         0         3,556        metal_eco_1g.rst
-top 1 GHz, spares 1    timing               0          -0.8        0                                metal_eco_1g.rst
+top 1 GHz, spares 1    timing                 0          -0.8        0                                metal_eco_1g.rst
 top 1 GHz, spares      signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
 engine 1 GHz, metal    signoff   +103.0       0          +5.6        0         0         3,556        metal_eco_1g.rst
 top 1 GHz, metal ECO   signoff   +17.7        0          +4.9        0         0         6,690        metal_eco_1g.rst
@@ -34,6 +34,9 @@ top 1 GHz, mend 1      timing    +49.8        0          +5.5                   
 top 1 GHz, mend 2      timing    +75.5        0          +7.6                                         power_1g.rst
 engine 1 GHz, power    signoff   +82.8        0          +8.0        0         0         3,532        power_1g.rst
 top 1 GHz, power       signoff   +83.6        0          +8.1        0         0         6,290        power_1g.rst
+engine 1 GHz, ECO 1.3  signoff   +82.6        0          +7.9        0         1         3,532        power_1g.rst
+engine 1 GHz, patched  signoff   +82.6        0          +7.9        0         0         3,532        power_1g.rst
+top 1 GHz, ECO 1.3     signoff   +83.6        0          +8.1        0         0         6,290        power_1g.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
@@ -51,6 +54,12 @@ check failed at 52.8 ps against 50 ps). The rows of the spares and the
 metal-only ECO come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 clone of commit 35c241c, but for the first top row with spares, which is
 sign-off's timing group on the top routed with hold repaired 10 ps clear.
+The power rows come from the build of commit 0ef8178; the release 1.3
+record (a clean clone of 0dcc97f) gave the same figures. The ECO 1.3
+row of the engine is the record's run of the 1 GHz ECO engine, whose routing check failed
+on one shape under the minimum area (counted under DRC); the patched row is the
+same engine with that shape lengthened (083000f), run again with
+``--record`` in the record build, as was the ECO top.
 Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeatable runs), loop_timing.rst (loop
 slack before and after the restructure), llr_tag_removal.rst,
 mutant_survivors.rst, scan_flush.rst (scan flush of the final netlists) and
