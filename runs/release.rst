@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is commit RELEASE_COMMIT. Its RTL, scripts and constraints are
+Release 1.3 is the commit that adds this record, after 1fae719, whose build the release runs read. Its RTL, scripts and constraints are
 those of commit 0dcc97f, from which both levels of both revisions of both
 speed grades were rebuilt and signed off, but for the 1 GHz ECO's final
 stage, which commit 083000f changed; the commits after it add the recorded
@@ -68,9 +68,16 @@ signoff`` therefore ended with exit 2.
 The clone was then fast-forwarded to 1fae719 and ``signoff run
 signoff/NAME.toml -j 12 --release`` ran on each configuration in that build,
 the four ECO configurations beside the own checks and the four base ones
-after them, from 18:59 to RELEASE_END UTC::
+after them, from 18:59 to 20:40 UTC::
 
-RELEASE_LINES
+    SIGNOFF PASS engine_1g_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The verdict lines of every run are in runs/excerpts/. The own power reading
 (``make power-reading`` with scripts of 7e90672) was read from this build
