@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is the commit that adds this record, after 1fae719, whose build the release runs read. Its RTL, scripts and constraints are
+Release 1.3 is commit 6b467e0; the release runs read the build at 1fae719, and the commits between change only records and documents. Its RTL, scripts and constraints are
 those of commit 0dcc97f, from which both levels of both revisions of both
 speed grades were rebuilt and signed off, but for the 1 GHz ECO's final
 stage, which commit 083000f changed; the commits after it add the recorded

@@ -8,7 +8,7 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 ## Status
 
-Release 1.3 (power of the 1 GHz grade, the 1 GHz top's setup at SS and the integration power table) was recorded by `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 0dcc97f, which rebuilt every level of both grades and both revisions from RTL to GDS and ran the eight whole sign-off runs ([runs/release.rst](runs/release.rst), Release 1.3). The four 900 MHz configurations gave SIGNOFF PASS. `engine_1g` and `demapper_1g` passed every check but `record`, which failed only on their pending rows for the record, left with nothing to hold once the figures were written (the top's `levels` reads the engine's verdict). `engine_1g_eco` failed sign-off's routing check on one M3 shape under the minimum area that the ECO's cut of a tie net left, and `demapper_1g_eco` failed `levels` for that alone. The ECO's final stage now patches such a shape (083000f); the 1 GHz ECO levels were rebuilt in the record build and passed their whole runs with `--record` (same figures), and commit 1fae719 takes the recorded figures and drops the stale rows. `signoff run --release` then gave SIGNOFF PASS on all eight configurations in that build at commit 1fae719. Every configuration passes sign-off; the design is still not signed off as a whole, because one own check, the 1 GHz engine's power target, is missed (below). The project's own checks of that run all passed but `check-targets-1g`, whose only miss is the engine's power target: flat timing passed in both grades (1 GHz: +76.3 ps setup at SS, +8.3 ps hold at FF), every chain of the eight final netlists flushed, and the ECO targets, the hand-off views' read-back, the spare checks and the power breakdown passed, with every fault case failing as it must. The figures are recorded in [runs/signoff.csv](runs/signoff.csv). The 900 MHz revisions are frozen at release 1.0.1: `make frozen-layouts` found their routed DEFs byte for byte and their GDS byte for byte but for the writer's date fields. The 1 GHz layouts changed from release 1.2 for power and setup: the engine's clock tree sizes its leaves against a 60 ps edge, and the top keeps its egress spares clear of the `m_axis_tready` cone, repairs hold 10 ps clear (20 ps into ctrl_clk registers) and repairs setup to 50 ps on global routes ([runs/power_1g.rst](runs/power_1g.rst)). The 1 GHz ECO revision is still a metal-only change on the base's spares ([runs/metal_eco_1g.rst](runs/metal_eco_1g.rst)). Release 1.2 was commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac.
+Release 1.3 (power of the 1 GHz grade, the 1 GHz top's setup at SS and the integration power table) was recorded by `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 0dcc97f, which rebuilt every level of both grades and both revisions from RTL to GDS and ran the eight whole sign-off runs ([runs/release.rst](runs/release.rst), Release 1.3). The four 900 MHz configurations gave SIGNOFF PASS. `engine_1g` and `demapper_1g` passed every check but `record`, which failed only on their pending rows for the record, left with nothing to hold once the figures were written (the top's `levels` reads the engine's verdict). `engine_1g_eco` failed sign-off's routing check on one M3 shape under the minimum area that the ECO's cut of a tie net left, and `demapper_1g_eco` failed `levels` for that alone. The ECO's final stage now patches such a shape (083000f); the 1 GHz ECO levels were rebuilt in the record build and passed their whole runs with `--record` (same figures), and commit 1fae719 takes the recorded figures and drops the stale rows. `signoff run --release` then gave SIGNOFF PASS on all eight configurations in that build at commit 1fae719. Every configuration passes sign-off; the design is still not signed off as a whole, because one own check, the 1 GHz engine's power target, is missed (below). The project's own checks of that run all passed but `check-targets-1g`, whose only miss is the engine's power target: flat timing passed in both grades (1 GHz: +76.3 ps setup at SS, +8.3 ps hold at FF), every chain of the eight final netlists flushed, and the ECO targets, the hand-off views' read-back, the spare checks and the power breakdown passed, with every fault case failing as it must. The figures are recorded in [runs/signoff.csv](runs/signoff.csv). The 900 MHz revisions are frozen at release 1.0.1: `make frozen-layouts` found their routed DEFs byte for byte and their GDS byte for byte but for the writer's date fields. The 1 GHz layouts changed from release 1.2 for power and setup: the engine's clock tree sizes its leaves against a 60 ps edge, and the top keeps its egress spares clear of the `m_axis_tready` cone, repairs hold 10 ps clear (20 ps into ctrl_clk registers) and repairs setup to 50 ps on global routes ([runs/power_1g.rst](runs/power_1g.rst)). The 1 GHz ECO revision is still a metal-only change on the base's spares ([runs/metal_eco_1g.rst](runs/metal_eco_1g.rst)). Release 1.3 is commit 6b467e0. Release 1.2 was commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac.
 
 Not signed off as a target: the 1 GHz engine's logic power is 11.186 mW against the 10.964 mW target (5% below release 1.2's 11.541 mW), missed after clock-tree, hold-buffer and sizing levers and listed in signoff/pending. 3,990 of its 4,948 registers (80.6%) sit behind clock gates, but sign-off's workload holds the three lane gates (3,906 registers) enabled all the time and the three output gates (84 registers) 14.0% of it, 0.982 weighted by registers (`make clock-gating-1g`), beside 6.29 mW of register internal power; so gating could move it only on a workload with idle lanes. Logic power is sign-off's `power_mw` less its `macro_power_mw`, because `power_mw` counts each memory twice (its Liberty model and the specification's figure) and, at the top, the engines too. The table's 1 GHz figures are those of the release 1.3 record (clean clone of 0dcc97f, with the ECO rebuilt at 083000f); the 900 MHz ones are those of release 1.0.1, which the record gave again.
 
@@ -59,7 +59,7 @@ Open, or noticed and left alone:
 
 The project needs the machine's sign-off command `signoff`, Verilator, OpenROAD with `sta`, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never committed.
 
-The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, and the check of the 1 GHz spare mix against its mapped cone with its fault case. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of 9395b0c it passed its 22 steps in 17 minutes.
+The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, and the check of the 1 GHz spare mix against its mapped cone with its fault case. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of 9395b0c it passed its 22 steps in 17 minutes, and on a clean clone of 1fae719 in 22 minutes beside the release runs.
 
 | command | what it does |
 |---|---|
