@@ -30,6 +30,36 @@ $(ECO_SRC)/patched: $(ECO_SRC).inputs
 
 eco-sources: $(ECO_SRC)/patched
 
+# sources of the 1 GHz grade
+# The 1 GHz grade carries the idle clock-gating patches of idle/ on copies of
+# its own: the base reads the sources with those patches, the ECO reads them
+# with those patches and then the ECO patches of eco/, in that order. rtl/,
+# the 900 MHz grade and its ECO copy above are not touched.
+GRADE_SRC := build/1g/src
+IDLE_PATCHES := $(sort $(wildcard idle/*.patch))
+
+# $(call patched_copy,DIR,PATCHES)
+patched_copy = rm -rf $(1) $(1).new && mkdir -p $(1).new && \
+	cp --parents $(ECO_SOURCES) $(1).new && \
+	for file in $(2); do \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1).new < $$file || \
+		{ echo "sources: $$file does not apply"; exit 1; }; \
+	done && \
+	printf '%s\n' $(2) > $(1).new/patched && \
+	mv $(1).new $(1)
+
+$(GRADE_SRC)/sources.inputs: content-check
+	$(call hashes,$(ECO_SOURCES) $(IDLE_PATCHES) $(ECO_PATCHES) eco.mk)
+
+$(GRADE_SRC)/base/patched: $(GRADE_SRC)/sources.inputs
+	$(call patched_copy,$(GRADE_SRC)/base,$(IDLE_PATCHES))
+
+$(GRADE_SRC)/eco/patched: $(GRADE_SRC)/sources.inputs
+	$(call patched_copy,$(GRADE_SRC)/eco,$(IDLE_PATCHES) $(ECO_PATCHES))
+
+.PHONY: sources-1g
+sources-1g: $(GRADE_SRC)/base/patched $(GRADE_SRC)/eco/patched
+
 # sign-off's function checks on the patched sources
 function-eco: $(ECO_SRC)/patched
 	signoff run signoff/demapper_eco.toml --only lock,design,bench,mutants,coverage -j $(ECO_JOBS) --out build/ci/function-demapper-eco
@@ -58,3 +88,9 @@ model-check-eco-fault: $(ECO_SRC)/patched tests/cases/eco_half_down.sed
 	! $(ECO_MODEL_DIR)/fault/obj/Vmodel_check_tb +groups=20 > $(ECO_MODEL_DIR)/fault/run.log 2>&1
 	grep -q "x = 2 scales to 1, not 2" $(ECO_MODEL_DIR)/fault/run.log
 	@echo "ECO model check failed on the half-down rounding, as it must"
+
+# the 1 GHz grade's synthesis reads its own copies
+ifeq ($(GRADE),1g)
+$(ENGINE_DIR)/synth.inputs $(DEMAPPER_DIR)/synth.inputs: $(GRADE_SRC)/base/patched
+$(FLOW_BUILD)/eco/engine/synth.inputs: $(GRADE_SRC)/eco/patched
+endif

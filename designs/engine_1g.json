@@ -1,18 +1,18 @@
 {
   "top": "engine",
   "files": [
-    "rtl/demapper_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/regfile_64x64.sv",
-    "rtl/regfile_32x46.sv",
-    "rtl/level_lookup.sv",
-    "rtl/branch_metric.sv",
-    "rtl/forward_recursion.sv",
-    "rtl/backward_recursion.sv",
-    "rtl/llr_combiner.sv",
-    "rtl/engine_lane.sv",
-    "rtl/engine.sv"
+    "build/1g/src/base/rtl/demapper_pkg.sv",
+    "build/1g/src/base/rtl/clock_gate.sv",
+    "build/1g/src/base/rtl/sram_64x256.sv",
+    "build/1g/src/base/rtl/regfile_64x64.sv",
+    "build/1g/src/base/rtl/regfile_32x46.sv",
+    "build/1g/src/base/rtl/level_lookup.sv",
+    "build/1g/src/base/rtl/branch_metric.sv",
+    "build/1g/src/base/rtl/forward_recursion.sv",
+    "build/1g/src/base/rtl/backward_recursion.sv",
+    "build/1g/src/base/rtl/llr_combiner.sv",
+    "build/1g/src/base/rtl/engine_lane.sv",
+    "build/1g/src/base/rtl/engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,18 +30,18 @@
   "bench": {
     "top": "demapper_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/control_registers.sv",
-      "rtl/ingress.sv",
-      "rtl/dispatch.sv",
-      "rtl/table_store.sv",
-      "rtl/egress_group_last.sv",
-      "rtl/egress_slot.sv",
-      "rtl/egress_packer.sv",
-      "rtl/egress_output.sv",
-      "rtl/egress.sv",
-      "rtl/demapper.sv",
+      "build/1g/src/base/rtl/sync_2ff.sv",
+      "build/1g/src/base/rtl/sram_256x128.sv",
+      "build/1g/src/base/rtl/control_registers.sv",
+      "build/1g/src/base/rtl/ingress.sv",
+      "build/1g/src/base/rtl/dispatch.sv",
+      "build/1g/src/base/rtl/table_store.sv",
+      "build/1g/src/base/rtl/egress_group_last.sv",
+      "build/1g/src/base/rtl/egress_slot.sv",
+      "build/1g/src/base/rtl/egress_packer.sv",
+      "build/1g/src/base/rtl/egress_output.sv",
+      "build/1g/src/base/rtl/egress.sv",
+      "build/1g/src/base/rtl/demapper.sv",
       "model/demapper_model_pkg.sv",
       "tb/demapper_tb.sv"
     ],

@@ -1,18 +1,18 @@
 {
   "top": "engine",
   "files": [
-    "build/eco/src/rtl/demapper_pkg.sv",
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sram_64x256.sv",
-    "build/eco/src/rtl/regfile_64x64.sv",
-    "build/eco/src/rtl/regfile_32x46.sv",
-    "build/eco/src/rtl/level_lookup.sv",
-    "build/eco/src/rtl/branch_metric.sv",
-    "build/eco/src/rtl/forward_recursion.sv",
-    "build/eco/src/rtl/backward_recursion.sv",
-    "build/eco/src/rtl/llr_combiner.sv",
-    "build/eco/src/rtl/engine_lane.sv",
-    "build/eco/src/rtl/engine.sv"
+    "build/1g/src/eco/rtl/demapper_pkg.sv",
+    "build/1g/src/eco/rtl/clock_gate.sv",
+    "build/1g/src/eco/rtl/sram_64x256.sv",
+    "build/1g/src/eco/rtl/regfile_64x64.sv",
+    "build/1g/src/eco/rtl/regfile_32x46.sv",
+    "build/1g/src/eco/rtl/level_lookup.sv",
+    "build/1g/src/eco/rtl/branch_metric.sv",
+    "build/1g/src/eco/rtl/forward_recursion.sv",
+    "build/1g/src/eco/rtl/backward_recursion.sv",
+    "build/1g/src/eco/rtl/llr_combiner.sv",
+    "build/1g/src/eco/rtl/engine_lane.sv",
+    "build/1g/src/eco/rtl/engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,20 +30,20 @@
   "bench": {
     "top": "demapper_tb",
     "files": [
-      "build/eco/src/rtl/sync_2ff.sv",
-      "build/eco/src/rtl/sram_256x128.sv",
-      "build/eco/src/rtl/control_registers.sv",
-      "build/eco/src/rtl/ingress.sv",
-      "build/eco/src/rtl/dispatch.sv",
-      "build/eco/src/rtl/table_store.sv",
-      "build/eco/src/rtl/egress_group_last.sv",
-      "build/eco/src/rtl/egress_slot.sv",
-      "build/eco/src/rtl/egress_packer.sv",
-      "build/eco/src/rtl/egress_output.sv",
-      "build/eco/src/rtl/egress.sv",
-      "build/eco/src/rtl/demapper.sv",
-      "build/eco/src/model/demapper_model_pkg.sv",
-      "build/eco/src/tb/demapper_tb.sv"
+      "build/1g/src/eco/rtl/sync_2ff.sv",
+      "build/1g/src/eco/rtl/sram_256x128.sv",
+      "build/1g/src/eco/rtl/control_registers.sv",
+      "build/1g/src/eco/rtl/ingress.sv",
+      "build/1g/src/eco/rtl/dispatch.sv",
+      "build/1g/src/eco/rtl/table_store.sv",
+      "build/1g/src/eco/rtl/egress_group_last.sv",
+      "build/1g/src/eco/rtl/egress_slot.sv",
+      "build/1g/src/eco/rtl/egress_packer.sv",
+      "build/1g/src/eco/rtl/egress_output.sv",
+      "build/1g/src/eco/rtl/egress.sv",
+      "build/1g/src/eco/rtl/demapper.sv",
+      "build/1g/src/eco/model/demapper_model_pkg.sv",
+      "build/1g/src/eco/tb/demapper_tb.sv"
     ],
     "instance": "dut.u_engine_0",
     "seconds": 40,
@@ -63,7 +63,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/demapper_model_pkg.sv",
+  "model": "build/1g/src/eco/model/demapper_model_pkg.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeregfile_64x64",

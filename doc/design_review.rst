@@ -14,6 +14,9 @@ That reading left two questions to the layout, since it read none: whether the c
 The layout answers both in the Daisywheel-SDM Specification, section Metal-only change at 1 GHz.
 Cases DR33 to DR37 were found on a reading of the plan for power recovery at 1 GHz, sign-off's notes on power, the 1 GHz constraints, stage scripts, locked limits and run records.
 Case DR38 was found after that reading, in the run record of the power levers.
+Cases DR39 to DR44 were found on a reading of the plan for idle clock gating at 1 GHz, the RTL, the design descriptions and the release 1.3 records.
+That reading found these to hold: the targets' arithmetic, the first cell of a group (the holding register runs on the free clock a cycle before the take), the forward metric left frozen at idle (only cell 0 stores it, and no output reads that value), the register files' enables (valid registers), the clock-gating check with every enable from a register, and the ``ctrl_clk`` window, which hold limits.
+It left two questions to the runs: whether sign-off's proof that a gate-enable mutant changes no output is decided, and whether the enables fit the engine's area.
 Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
 
 .. list-table::
@@ -215,3 +218,33 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - high
      - Logic power is ``power_mw`` less ``macro_power_mw``: 11.54 mW in the release 1.2 engine and 12.13 mW at the top; the 5% target is 10.96 mW an engine. The integration figures give logic and memories apart, the memories by the specification's per-macro figures scaled by accesses and clock.
      - ``make check-targets-1g`` with the power targets as defined; the integration notes' power table
+   * - DR39
+     - The table gate was to open for a lookup of its own lane or a broadcast write, without its stall term. Under a stall in mid-group with the fetch stage frozen, the macro clock keeps running, reads the next cell's row and overwrites the held read before ``row_metrics`` takes it, so cell k carries cell k+1's metrics after the stall.
+     - high
+     - The table gate keeps its stall term: it opens for a broadcast write, during reset, and for a lookup of its own lane when the lane is not stalled.
+     - the bursty side-by-side bench (``make idle-bench``) with stalls while cells sit in the lookup; the locked testbench in sign-off's bench of ``demapper_1g``
+   * - DR40
+     - The 1 GHz configurations read ``rtl/``, and both ECO grades read the one patched copy built from ``eco/*.patch``, which also feeds the spare cone. An idle patch in ``eco/`` puts gated RTL under the frozen 900 MHz ECO; kept out, the 1 GHz base and ECO are checked against ungated RTL.
+     - high
+     - The 1 GHz grade reads copies of its own (``make sources-1g``): ``rtl/`` with ``idle/*.patch`` for the base, and with the idle patches then the ECO patches for the ECO, applied without fuzz. The four 1 GHz configurations and the spare cone read them, and the 900 MHz ECO copy is built as before.
+     - whole sign-off of the eight configurations; ``make frozen-layouts``; ``make spare-mix-check-1g``
+   * - DR41
+     - The lane enable needs the valid registers of every stage, but several are internal to their units, so an enable built from the units' ports closes while the last two cells of a group sit in the combiner, and they leave only when the next group reopens the gate. The loop proof reads ``rtl/``, never the patched copy.
+     - high
+     - Each unit of the lane gives one "holds a cell" output from its own valid registers. The loop proof is run on the patched copy with that output as the only difference.
+     - the bursty bench's cycle-for-cycle comparison; ``make loop-proof-1g``
+   * - DR42
+     - The intent assertion (no work for a few cycles means the gates are closed) fires on a broadcast to an idle lane, which opens the table gate for 64 cycles, and on a core reset, which forces the lane gate open for 8 cycles or more, so the locked testbench's table and reset runs would fail.
+     - medium
+     - The assertions read: after 64 cycles with no group at the pins, no stall, no reset and no broadcast write the lane gate's enable is low, and after 64 cycles with no lookup, no reset and no broadcast write the table gate's enable is low.
+     - the locked testbench in sign-off's bench of both 1 GHz levels; ``make idle-intent-fault`` (enable forced open)
+   * - DR43
+     - The 1% bar for the enables' cost was set on sign-off's workload, on which every lane is thought busy. That workload is light (own reading 11.34 mW, against 18.22 mW at full load and 9.86 mW idle), so gating lowers it and the bar cannot show what the enables cost.
+     - medium
+     - The 1% bar is set on the own reading's full load (18.40 mW an engine, 21.10 mW for the top's own logic). Sign-off's logic power must not rise at either level, and the release 1.3 engine target is read again.
+     - ``make check-targets-1g``; ``make power-reading`` rows for full load
+   * - DR44
+     - The plan allowed a data enable in place of a clock gate on the broadcast fan-out, which changes those registers' next-state functions and breaks the claim that only gate enables differ from the frozen RTL.
+     - medium
+     - New gating goes through the ``clock_gate`` wrapper only.
+     - ``make equiv-idle-1g``: the patched copy against ``rtl/`` with registers matched, differing only at the named gate enables

@@ -791,6 +791,56 @@ The top's tree allows for each engine's insertion delay as given in the routed 1
 Macro power is mostly dynamic, so it scales with the clock, to 2.78 mW for each 64x256 or 256x128 macro and 1.11 mW for each 64x64 or 32x46 macro.
 The throughput per cycle is unchanged, so the 4.41 LLRs per lane-cycle goal holds at either grade.
 
+Idle clock gating at 1 GHz
+--------------------------
+
+The block serves soft-read retries and is idle for most of its enabled time.
+In the 900 MHz grade a lane's lane gate and table gate open whenever the lane is not stalled, so an idle lane clocks its gated registers, both register files and its table macro every cycle.
+The 1 GHz grade gates idle lanes instead.
+Its RTL is ``rtl/`` with the patch ``idle/clock_gating.patch``, applied without fuzz to a copy of its own (``make sources-1g``), and its ECO revision applies the ECO patches of ``eco/`` to that copy in turn.
+``rtl/`` and the 900 MHz layouts do not change.
+
+Every new or changed enable below is the input of a gate behind the ``clock_gate`` wrapper, and no register's next state changes.
+Each enable is formed from registers, so its timing is the clock-gating check at the gate.
+
+=====================  ===============================  =========================================================
+gate                   registers behind it              enable
+=====================  ===============================  =========================================================
+lane gate              the lane's stalled registers     ``(lane_work & ~stall_q) | rst_q``
+                       and both register files
+table gate             the lane's table macro           ``(lookup_valid_q & ~stall_q) | rst_q | write_q``
+write gate (new)       the lane's broadcast row and     ``table_write_q`` of the engine's pin registers
+                       data registers
+output gate            the lane's LLR output registers  as in the 900 MHz grade
+cell gates (new), top  each egress slot's part of the   ``llr_valid & (llr_cell == c)``, one gate for each cell
+                       group for cell ``c``             ``c`` of the slot's lane
+=====================  ===============================  =========================================================
+
+``lane_work`` is high while the lane holds work: a group in the holding register (``hold_full_q``), the lookup running through a group (``busy_q``), a cell in the lookup stage (``lookup_valid_q``), or a cell in any later stage up to the clip stage.
+Each unit of the lane gives one output that says it holds a cell, formed from its own valid registers, because several of them are internal to the unit.
+
+========================  ==========================================================================
+unit                      holds a cell while
+========================  ==========================================================================
+``level_lookup``          ``fetch_valid_q`` or ``row_valid``
+``branch_metric``         ``split_valid_q`` or ``branch_valid``
+``forward_recursion``     ``record_write``
+``backward_recursion``    ``read_valid_q``, ``fetch_valid_q``, ``decode_valid_q``, ``step_valid_q`` or ``combine_valid``
+``llr_combiner``          ``path_valid_q``, ``best_valid_q`` or ``clip_valid_q``
+========================  ==========================================================================
+
+Every term of ``lane_work`` is set one cycle before its work reaches a register on the lane clock, so the first cell of a group is taken in the same cycle as in the 900 MHz grade, and latency and throughput do not change.
+Registers without a valid bit, such as the forward metric, hold their value while the lane is idle instead of loading data that nothing reads.
+The forward metric is written to the register file only at cell 0, whose stored value no output uses.
+The table gate keeps its stall term, because a read held by a stall must wait in the macro, and it no longer opens on idle cycles.
+The broadcast row and data registers load only in the cycle of a broadcast write, the only cycle in which the macro reads them.
+At the top each egress slot loads its part of the group for cell ``c`` only when that cell arrives, so the slot's registers load once per group instead of every cycle.
+The pin registers of the engine's group and table inputs and a few others still load every cycle, because an enable there would come from a port.
+
+Two assertions state the intent.
+After 64 cycles with no group at the lane's pins, no stall, no reset and no broadcast write, the lane gate's enable must be low, and after 64 cycles with no lookup, no reset and no broadcast write, the table gate's enable must be low.
+A group leaves the lane within the cycles that the bursty bench measures (section Verification of idle gating in the run record), well inside the 64.
+
 Late change
 ===========
 

@@ -3,7 +3,7 @@
 
 SPARE_TYPES := $(addsuffix _ASAP7_75t_L,INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 AOI21x1 OAI21x1 MAJx2 FAx1)
 SPARE_CONE_DIR := $(FLOW_BUILD)/eco/engine/cone
-SPARE_CONE_RTL := $(addprefix $(ECO_SRC)/rtl/,demapper_pkg.sv clock_gate.sv llr_combiner.sv)
+SPARE_CONE_RTL := $(addprefix $(GRADE_SRC)/eco/rtl/,demapper_pkg.sv clock_gate.sv llr_combiner.sv)
 SPARE_CONE_SDC := constraints/spare_cone.sdc
 SPARE_MIX := flow/1g/spare_mix.tsv
 SPARE_FAULTS := build/spare_mix
@@ -14,7 +14,7 @@ SPARE_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 ifeq ($(GRADE),1g)
 
 # the patched combiner on spare types
-$(SPARE_CONE_DIR)/synth.inputs: eco-sources content-check
+$(SPARE_CONE_DIR)/synth.inputs: $(GRADE_SRC)/eco/patched content-check
 	$(call hashes,$(SPARE_CONE_RTL) tools/spare_cone.tcl tools/spares.mk $(SPARE_CONE_SDC))
 
 $(SPARE_CONE_DIR)/llr_combiner.v: $(SPARE_CONE_DIR)/synth.inputs
