@@ -15,6 +15,7 @@ include flow/handoff.mk
 include tools/simulation.mk
 include power.mk
 include power_reading.mk
+include idle_proof.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 
