@@ -16,6 +16,7 @@ include tools/simulation.mk
 include power.mk
 include power_reading.mk
 include idle_proof.mk
+include idle_bench.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper
 
@@ -79,7 +80,8 @@ function:
 
 # what CI runs on every landing
 CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault \
-	check-engine-1g early-engine-1g spare-mix-check-1g spare-mix-fault-1g
+	check-engine-1g early-engine-1g spare-mix-check-1g spare-mix-fault-1g loop-proof-1g equiv-idle-1g \
+	idle-bench idle-bench-fault idle-intent-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -112,7 +114,10 @@ OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
 	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof spare-clearance-fault \
-	spare-cone-proof-fault power-breakdown power-breakdown-fault
+	spare-cone-proof-fault power-breakdown power-breakdown-fault loop-proof loop-proof-fault equiv-idle equiv-idle-fault \
+	idle-bench-netlist
+# the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL
+IDLE_BENCHES := idle-bench idle-bench-long idle-bench-fault idle-intent-fault
 
 .PHONY: signoff
 signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
@@ -122,7 +127,7 @@ signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
 		signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_1G:%=%-1g)
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_1G:%=%-1g) $(IDLE_BENCHES)
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: a sign-off run failed"; exit 1; }
 
 # The 900 MHz revisions are frozen at release 1.0.1, so their routed DEFs and

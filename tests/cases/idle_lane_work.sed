@@ -1,0 +1,1 @@
+s/forward_holds | backward_holds | combiner_holds;/forward_holds | backward_holds;/
