@@ -82,8 +82,9 @@ clock_tree_synthesis -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_
 
 # memories on register leaves
 # Each memory takes the clock of the ungated leaf buffer whose register
-# stands nearest to its clock pin.
-proc nearest_leaf {block x y} {
+# stands nearest to its clock pin, and no leaf takes two memories: two table
+# memories on one leaf left its registers an 85 ps clock edge at TT.
+proc nearest_leaf {block x y taken} {
     set best NULL
     set best_distance 1e12
     foreach net [$block getNets] {
@@ -92,6 +93,7 @@ proc nearest_leaf {block x y} {
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         # leaves behind a clock gate also end in buffers; a memory there would lose its clock
         if {![string match *clock_root_net [$net getName]]} continue
+        if {[$net getName] in $taken} continue
         foreach iterm [$net getITerms] {
             if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
             lassign [$iterm getAvgXY] found px py
@@ -104,10 +106,12 @@ proc nearest_leaf {block x y} {
     }
     return $best
 }
+set taken {}
 foreach inst $memories {
     set clock_pin [$inst findITerm clk]
     lassign [$clock_pin getAvgXY] found x y
-    set leaf [nearest_leaf $block $x $y]
+    set leaf [nearest_leaf $block $x $y $taken]
+    lappend taken [$leaf getName]
     $clock_pin connect $leaf
     puts "[$inst getName] clk on [$leaf getName]"
 }

@@ -83,6 +83,13 @@ proc clear_of_cone {x y} {
 }
 puts "spares: m_axis_tready reaches [llength $cone_places] cells"
 
+# A cell may still lie on a macro after global placement, where a group finds
+# no row, so such places are passed over as well.
+proc spare_candidate {x y} {
+    global spare_keepouts
+    expr {[clear_of_cone $x $y] && ![spare_overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $spare_keepouts]}
+}
+
 set spares {}
 foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store tablestore u_egress egress} {
     set places {}
@@ -99,13 +106,13 @@ foreach {unit region} {u_ingress ingress u_dispatch dispatch u_table_store table
         set chunk [lsort -integer -index 1 $chunk]
         set middle [expr {[llength $chunk] / 2}]
         lassign [lindex $chunk $middle] x y
-        for {set step 1} {![clear_of_cone $x $y] && $step < [llength $chunk]} {incr step} {
+        for {set step 1} {![spare_candidate $x $y] && $step < [llength $chunk]} {incr step} {
             set index [expr {$middle + ($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
             if {$index < 0 || $index >= [llength $chunk]} continue
             lassign [lindex $chunk $index] x y
         }
-        if {![clear_of_cone $x $y]} {
-            puts "spares: ERROR: no candidate site of group $region$group in $unit lies $cone_clearance_um um clear of the m_axis_tready cone"
+        if {![spare_candidate $x $y]} {
+            puts "spares: ERROR: no candidate site of group $region$group in $unit lies $cone_clearance_um um clear of the m_axis_tready cone and off the macros"
             exit 1
         }
         lappend spares {*}[spare_group $block $region$group $reserve_masters $x $y [expr {3 * $dbu}] \

@@ -32,9 +32,47 @@ repair_timing -setup -setup_margin 50
 # sign-off, as the detailed wiring of the ctrl_clk tree came later than its
 # estimate. The wider margin on every path cost the clk inputs setup. The
 # extra 10 ps is given as hold uncertainty of ctrl_clk for the repair alone.
-set_clock_uncertainty -hold 18 [get_clocks ctrl_clk]
-repair_timing -hold -hold_margin 10
-set_clock_uncertainty -hold 8 [get_clocks ctrl_clk]
+# The crossings between clk and ctrl_clk are repaired 40 ps clear, so that the
+# chip may deliver ctrl_clk 20 ps late or early at either corner. ctrl_clk is
+# divided outside the block and arrives late, and release 1.3 kept only 2 ps
+# on a clk to ctrl_clk path at SS.
+proc repair_hold {} {
+    set_clock_uncertainty -hold 18 [get_clocks ctrl_clk]
+    set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks ctrl_clk] 38
+    set_clock_uncertainty -hold -from [get_clocks ctrl_clk] -to [get_clocks clk] 38
+    repair_timing -hold -hold_margin 10
+    unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
+    unset_clock_uncertainty -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
+    set_clock_uncertainty -hold 8 [get_clocks ctrl_clk]
+}
+repair_hold
+
+# port buffers again
+# Setup repair can join logic straight to an input port, as it did to
+# m_axis_tready, and every port must meet a buffer first. Such loads get a
+# buffer of their own back, and setup is repaired again with the port nets
+# held, so that the buffers may be sized but not passed by.
+set input_nets {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk ctrl_clk}} continue
+    set net [get_nets -of_objects $port]
+    lappend input_nets $net
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -buffer_name port_input -net_name port_input
+        puts "port buffers: [get_full_name $port] meets a new buffer before [llength $loads] loads"
+    }
+}
+estimate_parasitics -global_routing
+set_dont_touch $input_nets
+repair_timing -setup -setup_margin 50
+repair_hold
+unset_dont_touch $input_nets
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/7_groute_congestion.rpt
