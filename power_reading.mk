@@ -10,7 +10,7 @@ READING_SEED ?= 1
 READING_TOLERANCE ?= 0.02
 READING_GRADES := 1g 900m
 READING_LEVELS := engine demapper
-READING_LOADS := workload stream idle shift
+READING_LOADS := workload stream half idle shift
 
 reading_root_1g := $(READING_BUILD)/1g
 reading_root_900m := $(READING_BUILD)
@@ -27,26 +27,32 @@ READING_BENCH_TB := model/demapper_model_pkg.sv tb/demapper_tb.sv
 READING_BENCH_OWN := tests/cases/power_bench.sv
 reading_top_workload := demapper_tb
 reading_top_stream := power_bench
+reading_top_half := power_bench
 reading_top_idle := power_bench
 reading_top_shift := power_bench
 reading_bench_workload := $(READING_BENCH_TB)
 reading_bench_stream := $(READING_BENCH_OWN)
+reading_bench_half := $(READING_BENCH_OWN)
 reading_bench_idle := $(READING_BENCH_OWN)
 reading_bench_shift := $(READING_BENCH_OWN)
 reading_arguments_workload = +test=workload +period_ns=$(1)
 reading_arguments_stream = +load=stream +period_ns=$(1)
+reading_arguments_half = +load=half +period_ns=$(1)
 reading_arguments_idle = +load=idle +period_ns=$(1)
 reading_arguments_shift = +load=shift +period_ns=10 +setup_cycles=3000 +window_cycles=2000
 reading_from_workload = 0
 reading_from_stream = $(shell python3 -c 'print(round(8000 * $(1) * 1000))')
+reading_from_half = $(reading_from_stream)
 reading_from_idle = $(reading_from_stream)
 reading_from_shift = 30000000
 reading_pass_workload = grep BENCH $(1) | tail -1 | grep -qx "BENCH PASS"
 reading_pass_stream = grep -q "^POWER BENCH PASS" $(1)
+reading_pass_half = $(reading_pass_stream)
 reading_pass_idle = $(reading_pass_stream)
 reading_pass_shift = $(reading_pass_stream)
 reading_mode_workload := func
 reading_mode_stream := func
+reading_mode_half := func
 reading_mode_idle := func
 reading_mode_shift := shift
 reading_clock_period = $(if $(filter shift,$(2)),10,$(reading_period_$(1)))
@@ -235,3 +241,11 @@ power-reading-fault: $(READING_DIR)/1g/workload/engine.saif $(READING_DIR)/1g/wo
 		--signoff $(READING_BUILD)/signoff/engine_1g/power/instances.tsv --out $(READING_FAULTS)/cut.locate.txt > $(READING_FAULTS)/cut.log
 	grep -m1 "POWER FAIL .* cells are in one table only" $(READING_FAULTS)/cut.log
 	@echo "power-reading-fault: the reading failed on the thinned SPEF, the activity without toggles, the model changed twice and the table cut short, as it must"
+
+# the 1 GHz grade's targets read the idle and full-load readings, the
+# workload's agreement with sign-off and the top's hand-off read-back
+ifeq ($(GRADE),1g)
+check-targets own-targets-faults: $(foreach load,idle stream,$(foreach level,$(READING_LEVELS),$(READING_DIR)/1g/$(load)/$(level).json)) \
+	$(foreach corner,slow fast,$(HANDOFF_DIR)/base/work/check_demapper_func_$(corner).log)
+check-targets: $(READING_DIR)/1g/engine.agreement $(READING_DIR)/1g/demapper.agreement
+endif

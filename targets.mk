@@ -60,8 +60,10 @@ SPARE_MIX ?= flow/1g/spare_mix.tsv
 SPARE_UTILIZATION_MAX := 54.5
 SPARE_TARGETS := $(if $(filter 1g,$(GRADE)), --spares $(SPARE_MIX) --utilization-max $(SPARE_UTILIZATION_MAX))
 # The 1 GHz grade's logic power and setup at SS are held to release 1.3's
-# targets (the Daisywheel-SDM architecture, Power at 1 GHz).
-POWER_TARGETS := $(if $(filter 1g,$(GRADE)), --power)
+# targets (the Daisywheel-SDM architecture, Power at 1 GHz), and its own
+# reading at idle and full load to release 1.4's (Idle power at 1 GHz).
+POWER_TARGETS = $(if $(filter 1g,$(GRADE)), --power --reading $(or $(6),$(READING_DIR)) --window $(or $(7),$(WINDOW_LOGS)))
+WINDOW_LOGS = $(foreach corner,slow fast,$(HANDOFF_DIR)/base/work/check_demapper_func_$(corner).log)
 TARGETS_CHECK = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
 	--engine-def $(or $(5),$(ENGINE_DIR)/final/engine.def) --engine-netlist $(1) \
 	--top-def $(2) --top-netlist $(FLAT_TOP_NETLIST) --signoff $(3) --flat $(or $(4),$(FLAT_DIR)) \
@@ -116,6 +118,27 @@ ifeq ($(GRADE),1g)
 	python3 tests/cases/target_faults.py power $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/hot_top demapper 1.0 $(GRADE_SUFFIX)
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/hot_top) > $(TARGET_FAULTS)/hot_top.log 2>&1
 	grep -m1 "^FAIL  logic power, demapper " $(TARGET_FAULTS)/hot_top.log
+	grep -m1 "^FAIL  sign-off logic power, demapper .* (release 1.3)" $(TARGET_FAULTS)/hot_top.log
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/idle_engine idle engine 3.0
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/idle_engine) > $(TARGET_FAULTS)/idle_engine.log 2>&1
+	grep -m1 "^FAIL  idle logic power, engine " $(TARGET_FAULTS)/idle_engine.log
+	grep -m1 "^FAIL  idle logic power, block " $(TARGET_FAULTS)/idle_engine.log
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/idle_top idle demapper 25.0
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/idle_top) > $(TARGET_FAULTS)/idle_top.log 2>&1
+	grep -m1 "^FAIL  idle logic power, block " $(TARGET_FAULTS)/idle_top.log
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/full_engine stream engine 5.0
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/full_engine) > $(TARGET_FAULTS)/full_engine.log 2>&1
+	grep -m1 "^FAIL  full-load logic power, engine " $(TARGET_FAULTS)/full_engine.log
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/full_top stream demapper 5.0
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/full_top) > $(TARGET_FAULTS)/full_top.log 2>&1
+	grep -m1 "^FAIL  full-load logic power, demapper " $(TARGET_FAULTS)/full_top.log
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/no_idle idle engine -1
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/no_idle) > $(TARGET_FAULTS)/no_idle.log 2>&1
+	grep -m1 "^FAIL  idle logic power, engine  *not measured" $(TARGET_FAULTS)/no_idle.log
+	sed -f tests/cases/window_narrow.sed $(HANDOFF_DIR)/base/work/check_demapper_func_slow.log > $(TARGET_FAULTS)/window_narrow.log
+	! cmp -s $(TARGET_FAULTS)/window_narrow.log $(HANDOFF_DIR)/base/work/check_demapper_func_slow.log
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,,$(TARGET_FAULTS)/window_narrow.log) > $(TARGET_FAULTS)/window.log 2>&1
+	grep -m1 "^FAIL  ctrl_clk late, window_narrow.log  *2.0 ps allowed" $(TARGET_FAULTS)/window.log
 endif
 	@echo "own-targets-faults: each check failed on its bad input"
 

@@ -30,6 +30,14 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 POWER_BEFORE_1G = {"engine_power": 68.0881, "engine_logic": 68.0881 - 56.5473,
                    "top_power": 318.1048, "top_logic": 318.1048 - 305.9704}
 POWER_CUT = 0.05
+# idle and full-load power of the 1 GHz grade by the own reading, and sign-off's
+# logic power of release 1.3's record (the architecture notes, Idle power at 1 GHz)
+IDLE_ENGINE_MAX_MW = 3.45
+IDLE_BLOCK_MAX_MW = 25.0
+FULL_MAX_MW = {"engine": 18.40, "demapper": 21.10}
+SIGNOFF_LOGIC_13 = {"engine": 11.186, "demapper": 12.107}
+# ctrl_clk may reach its pin this much after or before clk at 1 GHz (the same notes)
+CTRL_CLK_WINDOW_PS = 20.0
 POWER_SETUP_MIN_PS = 50.0
 POWER_ROUNDING = 0.001
 
@@ -366,6 +374,73 @@ def power(signoff_dir, before):
            engine_saving > 0 and top_saving >= 4 * engine_saving)
 
 
+def reading(directory, load, level):
+    path = Path(directory) / "1g" / load / f"{level}.json"
+    if not path.is_file():
+        return None, f"no own reading {path}"
+    values = json.loads(path.read_text())
+    if not isinstance(values.get("logic_mw"), (int, float)):
+        return None, f"{path} gives no logic_mw"
+    return values["logic_mw"], ""
+
+
+def idle_power(signoff_dir, reading_dir):
+    """Own reading at idle and full load, and sign-off's logic power against release 1.3."""
+    idle = {}
+    for level in ("engine", "demapper"):
+        idle[level], reason = reading(reading_dir, "idle", level)
+        if idle[level] is None:
+            cannot_run(f"idle logic power, {level}", reason)
+    if idle["engine"] is not None:
+        result("idle logic power, engine", f"{idle['engine']:.3f} mW, at most {IDLE_ENGINE_MAX_MW:.2f} mW",
+               idle["engine"] <= IDLE_ENGINE_MAX_MW)
+    if idle["engine"] is not None and idle["demapper"] is not None:
+        block = idle["demapper"] + 4 * idle["engine"]
+        result("idle logic power, block", f"{block:.3f} mW ({idle['demapper']:.3f} + 4 x {idle['engine']:.3f}), "
+               f"at most {IDLE_BLOCK_MAX_MW:.1f} mW", block <= IDLE_BLOCK_MAX_MW)
+    else:
+        cannot_run("idle logic power, block", "a level's idle reading is missing")
+    for level, bound in FULL_MAX_MW.items():
+        full, reason = reading(reading_dir, "stream", level)
+        if full is None:
+            cannot_run(f"full-load logic power, {level}", reason)
+            continue
+        result(f"full-load logic power, {level}", f"{full:.3f} mW, at most {bound:.2f} mW", full <= bound)
+    for level, bound in SIGNOFF_LOGIC_13.items():
+        values, reason = whole_report(signoff_dir, level)
+        if values is not None and not all(name in values for name in ("power_mw", "macro_power_mw")):
+            values, reason = None, f"the report of {level} gives no power_mw or macro_power_mw"
+        if values is None:
+            cannot_run(f"sign-off logic power, {level}", reason)
+            continue
+        logic = values["power_mw"] - values["macro_power_mw"]
+        result(f"sign-off logic power, {level}", f"{logic:.3f} mW, at most {bound:.3f} mW (release 1.3)",
+               logic <= bound + POWER_ROUNDING)
+
+
+def crossing_window(logs):
+    """Hold slack of the crossings between clk and ctrl_clk in the hand-off read-back, at each corner."""
+    pattern = re.compile(r"^crossing (\S+) to (\S+): worst slack min (-?[0-9.]+) ps$")
+    sides = {("clk", "ctrl_clk"): "late", ("ctrl_clk", "clk"): "early"}
+    for path in logs:
+        name = Path(path).name
+        if not Path(path).is_file():
+            for side in sides.values():
+                cannot_run(f"ctrl_clk {side}, {name}", f"no read-back log {path}")
+            continue
+        found = {}
+        for line in Path(path).read_text().splitlines():
+            match = pattern.match(line)
+            if match and (match.group(1), match.group(2)) in sides:
+                found[sides[(match.group(1), match.group(2))]] = float(match.group(3))
+        for side in sides.values():
+            if side not in found:
+                cannot_run(f"ctrl_clk {side}, {name}", f"{path} gives no hold slack for the crossing")
+                continue
+            result(f"ctrl_clk {side}, {name}", f"{found[side]:.1f} ps allowed, at least {CTRL_CLK_WINDOW_PS:g} ps",
+                   found[side] >= CTRL_CLK_WINDOW_PS)
+
+
 def clock_arrival(flat_dir, sessions, skew_max):
     for session in sessions:
         target = f"clock arrival at port registers, {session}"
@@ -458,6 +533,8 @@ def main():
     parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX)
     parser.add_argument("--power", action="store_true",
                         help="logic power and setup of the 1 GHz grade against release 1.2")
+    parser.add_argument("--window", nargs="+", help="hand-off read-back logs of the top; the ctrl_clk window at each corner")
+    parser.add_argument("--reading", help="own power reading folder; idle and full-load targets of the 1 GHz grade")
     args = parser.parse_args()
     CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
@@ -496,6 +573,10 @@ def main():
     clock_arrival(args.flat, args.sessions.split(), args.skew_max)
     if args.power:
         power(args.signoff, POWER_BEFORE_1G)
+    if args.reading:
+        idle_power(args.signoff, args.reading)
+    if args.window:
+        crossing_window(args.window)
 
     if failures:
         print(f"TARGETS FAIL: {len(failures)} of the targets missed or not measured")

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
-// Stimulus for the power reading: +load=stream keeps every lane busy, +load=idle
-// leaves the clocks running with a table loaded and no groups, and +load=shift
+// Stimulus for the power reading: +load=stream keeps every lane busy, +load=half
+// sends codewords at half that rate, +load=idle leaves the clocks running with a
+// table loaded and no groups, and +load=shift
 // shifts random data through every chain. Activity is read from the end of the
 // setup to the end of the window.
 module power_bench;
@@ -180,7 +181,7 @@ module power_bench;
     s_axil_araddr = '0;
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b1;
-    if (load != "stream" && load != "idle" && load != "shift")
+    if (load != "stream" && load != "half" && load != "idle" && load != "shift")
       fail("unknown load");
 
     // the resets stay released in shift mode, where the flops hold random data
@@ -207,6 +208,19 @@ module power_bench;
           @(negedge clk);
         if (window_beats != 0)
           fail($sformatf("%0d egress beats in the idle window", window_beats));
+      end else if (load == "half") begin
+        // each codeword is followed by a pause as long as its own transfer
+        while (cycle < setup_cycles)
+          @(negedge clk);
+        while (cycle < setup_cycles + window_cycles) begin
+          longint start;
+          start = cycle;
+          push_codeword();
+          repeat (cycle - start)
+            @(negedge clk);
+        end
+        if (window_beats < window_cycles * 5 / 16 || window_beats > window_cycles * 5 / 8)
+          fail($sformatf("%0d egress beats in %0d cycles at half load", window_beats, window_cycles));
       end else begin
         while (cycle < setup_cycles)
           @(negedge clk);

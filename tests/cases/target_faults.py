@@ -86,6 +86,23 @@ def raise_power(source, target, level, added_mw, suffix=""):
         (Path(target) / (name + suffix) / "report.json").write_text(json.dumps(report))
 
 
+def raise_reading(source, target, load, level, added_mw):
+    """Copy the 1 GHz idle and full-load readings, with added_mw more logic power in one; a negative
+    amount leaves that reading out."""
+    for name in ("idle", "stream"):
+        for part in ("engine", "demapper"):
+            path = Path(source) / "1g" / name / f"{part}.json"
+            if not path.is_file():
+                sys.exit(f"no reading {path}")
+            values = json.loads(path.read_text())
+            if (name, part) == (load, level):
+                if added_mw < 0:
+                    continue
+                values["logic_mw"] += added_mw
+            (Path(target) / "1g" / name).mkdir(parents=True, exist_ok=True)
+            (Path(target) / "1g" / name / f"{part}.json").write_text(json.dumps(values))
+
+
 def late_engine(source, target, level, late_ps):
     """Copy the flat clock arrivals, with one level's port registers clocked late_ps later."""
     out = Path(target)
@@ -188,6 +205,8 @@ if __name__ == "__main__":
         raise_drop(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), *sys.argv[7:8])
     elif kind == "power":
         raise_power(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), *sys.argv[6:7])
+    elif kind == "reading":
+        raise_reading(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]))
     elif kind == "late":
         late_engine(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     elif kind == "unannotated":
