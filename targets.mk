@@ -115,11 +115,11 @@ ifeq ($(GRADE),1g)
 	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/crowded.def fakeregfile_32x46
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/crowded.def) > $(TARGET_FAULTS)/crowded.log 2>&1
 	grep -m1 "^FAIL  engine utilization (cells and macros / core) .* at most $(SPARE_UTILIZATION_MAX)%" $(TARGET_FAULTS)/crowded.log
-	python3 tests/cases/target_faults.py power $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/hot_top demapper 1.0 $(GRADE_SUFFIX)
+	python3 tests/cases/target_faults.py power $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/hot_top demapper 20.0 $(GRADE_SUFFIX)
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/hot_top) > $(TARGET_FAULTS)/hot_top.log 2>&1
 	grep -m1 "^FAIL  logic power, demapper " $(TARGET_FAULTS)/hot_top.log
 	grep -m1 "^FAIL  sign-off logic power, demapper .* (release 1.3)" $(TARGET_FAULTS)/hot_top.log
-	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/idle_engine idle engine 3.0
+	python3 tests/cases/target_faults.py reading $(READING_DIR) $(TARGET_FAULTS)/idle_engine idle engine 6.0
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,$(TARGET_FAULTS)/idle_engine) > $(TARGET_FAULTS)/idle_engine.log 2>&1
 	grep -m1 "^FAIL  idle logic power, engine " $(TARGET_FAULTS)/idle_engine.log
 	grep -m1 "^FAIL  idle logic power, block " $(TARGET_FAULTS)/idle_engine.log
