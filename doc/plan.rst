@@ -839,7 +839,7 @@ The pin registers of the engine's group and table inputs and a few others still 
 
 Two assertions state the intent.
 After 64 cycles with no group at the lane's pins, no stall, no reset and no broadcast write, the lane gate's enable must be low, and after 64 cycles with no lookup, no reset and no broadcast write, the table gate's enable must be low.
-A group leaves the lane within the cycles that the bursty bench measures (section Verification of idle gating in the run record), well inside the 64.
+In the bursty side-by-side bench (``make idle-bench``) a lane's enable fell at most 37 unstalled cycles after the group's ``cell_valid``, well inside the 64.
 
 Late change
 ===========
