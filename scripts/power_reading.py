@@ -336,7 +336,50 @@ def locate(args):
     print(f"POWER LOCATED {args.out}")
 
 
-LOADS = [("workload", "Workload run"), ("stream", "Full load"), ("idle", "Idle"), ("shift", "Scan shift")]
+LOADS = [("workload", "Workload run"), ("stream", "Full load"), ("half", "Half load"), ("idle", "Idle"),
+         ("shift", "Scan shift")]
+
+# registers by unit, as named in the flat netlist; logic cells carry no unit
+REGISTER_UNITS = {
+    "engine": [(r"^g_lane\[\d+\]\.u_lane\.u_(forward|backward)\.", "lane loops"),
+               (r"^g_lane\[\d+\]\.u_lane\.u_branch_metric\.", "branch metrics"),
+               (r"^g_lane\[\d+\]\.u_lane\.u_combiner\.", "combiner"),
+               (r"^g_lane\[\d+\]\.u_lane\.u_level_lookup\.", "level lookup"),
+               (r"^g_lane\[\d+\]\.u_lane\.", "lane control"),
+               (r"", "engine pins")],
+    "demapper": [(r"^u_ingress\.", "ingress"), (r"^u_dispatch\.", "dispatch"), (r"^u_table_store\.", "table store"),
+                 (r"^u_egress\.", "egress"), (r"", "control and pins")],
+}
+
+
+def unit_of(level, name, cell):
+    if cell.startswith("ICG") or name.startswith(("clkbuf", "clkload")):
+        return "clock network"
+    if not cell.startswith(("SDF", "DFF")):
+        return "other cells"
+    for pattern, unit in REGISTER_UNITS[level]:
+        if re.search(pattern, name):
+            return f"registers, {unit}"
+    return "other cells"
+
+
+def units(args):
+    columns = []
+    for path in args.tables:
+        sums = {}
+        for name, (cell, watts) in read_instances(path).items():
+            if not re.search(r"_ASAP7_75t_[A-Z]+$", cell):
+                continue
+            unit = unit_of(args.level, name, cell)
+            sums[unit] = sums.get(unit, 0.0) + 1000.0 * watts
+        columns.append(sums)
+    names = sorted({unit for sums in columns for unit in sums})
+    lines = ["unit\t" + "\t".join(args.labels)]
+    for unit in names + ["total"]:
+        values = [sum(sums.values()) if unit == "total" else sums.get(unit, 0.0) for sums in columns]
+        lines.append(unit + "\t" + "\t".join(f"{value:.3f}" for value in values))
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 def table(args):
@@ -448,6 +491,12 @@ def main():
     where.add_argument("--largest", type=int, default=20)
     where.add_argument("--out", required=True)
 
+    split = commands.add_parser("units")
+    split.add_argument("--level", choices=sorted(REGISTER_UNITS), required=True)
+    split.add_argument("--tables", nargs="+", required=True, help="instance tables of readings")
+    split.add_argument("--labels", nargs="+", required=True)
+    split.add_argument("--out", required=True)
+
     rst = commands.add_parser("table")
     rst.add_argument("--readings", nargs="+", required=True)
     rst.add_argument("--agreement", nargs="*", default=[])
@@ -456,7 +505,7 @@ def main():
 
     args = parser.parse_args()
     {"files": write_files, "saif": fix_saif, "summary": summarize, "agree": agree, "sign": sign, "model": write_model, "locate": locate,
-     "table": table}[args.command](args)
+     "table": table, "units": units}[args.command](args)
 
 
 if __name__ == "__main__":
