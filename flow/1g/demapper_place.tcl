@@ -83,11 +83,11 @@ proc clear_of_cone {x y} {
 }
 puts "spares: m_axis_tready reaches [llength $cone_places] cells"
 
-# A cell may still lie on a macro after global placement, where a group finds
-# no row, so such places are passed over as well.
+# A cell may still lie on a macro or its halo after global placement, where a
+# group finds no row, so places whose group box meets one are passed over too.
 proc spare_candidate {x y} {
-    global spare_keepouts
-    expr {[clear_of_cone $x $y] && ![spare_overlaps $x $y [expr {$x + 1}] [expr {$y + 1}] $spare_keepouts]}
+    global spare_keepouts dbu
+    expr {[clear_of_cone $x $y] && ![spare_overlaps $x $y [expr {$x + 3 * $dbu}] [expr {$y + 1}] $spare_keepouts]}
 }
 
 set spares {}

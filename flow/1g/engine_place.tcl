@@ -47,8 +47,10 @@ set spares {}
 
 # lane clusters
 # A lane's cluster holds the mix that its scaling cone maps onto, and a half
-# again. It sits beside the lane's llr_high registers, on the side that faces
-# the high_wide_q registers where the cone starts.
+# again. It sits halfway from the lane's llr_high registers to the
+# high_wide_q registers where the cone starts, and at least 4 um from the
+# former. With the idle gating the lane 1 registers came 90 um apart, and a
+# cluster beside llr_high left the cone's inputs a 357 ps edge at SS.
 set spare_mix_file [expr {[info exists ::env(SPARE_MIX)] ? $::env(SPARE_MIX) : "flow/1g/spare_mix.tsv"}]
 set cluster_masters {}
 foreach {type count} [spare_mix $spare_mix_file] {
@@ -61,8 +63,9 @@ for {set lane 0} {$lane < 3} {incr lane} {
     lassign [spare_center $block "$prefix.llr_high\["] out_x out_y
     lassign [spare_center $block "$prefix.high_wide_q\["] in_x in_y
     set distance [expr {max(1.0, hypot($in_x - $out_x, $in_y - $out_y))}]
-    set center_x [expr {$out_x + ($in_x - $out_x) / $distance * $cluster_offset}]
-    set center_y [expr {$out_y + ($in_y - $out_y) / $distance * $cluster_offset}]
+    set offset [expr {max($cluster_offset, $distance / 2)}]
+    set center_x [expr {$out_x + ($in_x - $out_x) / $distance * $offset}]
+    set center_y [expr {$out_y + ($in_y - $out_y) / $distance * $offset}]
     set height [expr {[spare_area_of $cluster_masters] * 1.0e6 / $cluster_width * 1.6}]
     set group [spare_group $block lane$lane $cluster_masters [expr {int($center_x - $cluster_width / 2)}] \
         [expr {int($center_y - $height / 2)}] $cluster_width [expr {2 * $site_width}] $clock_net $scan_enable_net]
