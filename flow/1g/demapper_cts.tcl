@@ -113,7 +113,12 @@ foreach inst $memories {
     set leaf [nearest_leaf $block $x $y $taken]
     lappend taken [$leaf getName]
     $clock_pin connect $leaf
-    puts "[$inst getName] clk on [$leaf getName]"
+    # the memory's clock pin and wire come on top of the leaf's own load, which
+    # left a table memory's leaf registers a 62 ps edge at TT, so the leaf
+    # buffer takes the largest size of the tree
+    set driver [[$leaf getFirstOutput] getInst]
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    puts "[$inst getName] clk on [$leaf getName], driven by [[$driver getMaster] getName]"
 }
 
 # ctrl_clk against clk
