@@ -126,17 +126,19 @@ Both levels meet their share, and the drops of the top and of an engine add to a
 The block total counts each engine at the 61.37 mW of the engine's run, so the top's logic and SRAMs draw about 41 mW.
 Both figures are estimates, because the SRAM power rests on the macros' typical Liberty views and the specification's per-macro figures, and the activity comes from a simulation without cell delays.
 The sign-off runs are recorded in ``runs/signoff.csv``.
-Sign-off's ``power_mw`` counts each memory twice: the instance power of its Liberty model, which does not follow the accesses, and the specification's per-macro figure added to every instance.
+Sign-off's ``power_mw`` counts each memory twice: the instance power of its Liberty model, which follows the memory's clock but not its accesses, and the specification's per-macro figure added to every instance.
 Its ``macro_power_mw`` holds both, and at the top also the four engines' own power, so the logic power of a level is ``power_mw`` less ``macro_power_mw``.
 
 Power by load
 -------------
 
-The table gives each level of both grades under four loads at TT, as read by the project's own power reading (``make power-reading``, scripts at commit 7e90672) on the final layouts of the release 1.3 record build (a clean clone of commit 0dcc97f, whose 900 MHz layouts are those of release 1.0.1).
+The table gives each level of both grades under five loads at TT, as read by the project's own power reading (``make power-reading``).
+The 1 GHz rows come from the final layouts of the release 1.4 record build (a clean clone of commit 85ca858, its 1 GHz levels rebuilt at commit 7411271), read with the scripts of commit 7dbc4be; the 900 MHz rows are those of the release 1.3 record build (scripts at commit 7e90672), whose 900 MHz layouts are release 1.0.1's, and have not changed.
 The activity is a gate-level simulation of the final netlists of the grade, all four engines in the top, and the power is read with the layouts' parasitics at TT, 0.7 V.
 
 - Workload run: sign-off's own workload, read whole (7,446 cycles).
 - Full load: codewords pushed back to back with the output always ready, every lane busy, over 2,000 cycles after the table is loaded (1,662 egress beats).
+- Half load: each codeword followed by a pause as long as its own transfer, over 2,000 cycles (990 egress beats; 1 GHz only).
 - Idle: clocks running, the table loaded and ``enable`` set, no groups, over 2,000 cycles.
 - Scan shift: ``scan_en`` at 1 and random data into every chain, both clocks at 100 MHz, over 2,000 cycles after 3,000 cycles that fill the chains.
 
@@ -148,14 +150,16 @@ Leakage is read at SS on the workload's activity: logic from the cells' slow vie
 =============== ============ ========== ============= ========== ================== ===================== ======================
 Level           Load         Logic (mW) Memories (mW) Total (mW) VDD, VSS (mA each) Logic leakage SS (mW) Memory leakage SS (mW)
 =============== ============ ========== ============= ========== ================== ===================== ======================
-``engine_1g``   Workload run 11.34      2.15          13.49      19.3               0.280                 1.160
-``engine_1g``   Full load    18.22      14.90         33.11      47.3
-``engine_1g``   Idle         9.86       0.00          9.86       14.1
-``engine_1g``   Scan shift   2.32       0.96          3.28       4.7
-``demapper_1g`` Workload run 12.11      0.41          12.52      17.9               0.760                 0.773
-``demapper_1g`` Full load    20.89      0.34          21.23      30.3
-``demapper_1g`` Idle         10.55      0.00          10.55      15.1
-``demapper_1g`` Scan shift   4.67       0.83          5.51       7.9
+``engine_1g``   Workload run 3.19       0.32          3.51       5.0                0.313                 1.160
+``engine_1g``   Full load    17.23      14.82         32.05      45.8
+``engine_1g``   Half load    14.01      6.82          20.82      29.7
+``engine_1g``   Idle         0.77       0.00          0.77       1.1
+``engine_1g``   Scan shift   2.33       0.96          3.30       4.7
+``demapper_1g`` Workload run 6.66       0.41          7.06       10.1               0.882                 0.773
+``demapper_1g`` Full load    17.27      0.34          17.60      25.1
+``demapper_1g`` Half load    12.20      0.00          12.20      17.4
+``demapper_1g`` Idle         4.67       0.00          4.67       6.7
+``demapper_1g`` Scan shift   4.93       0.83          5.76       8.2
 ``engine``      Workload run 10.52      1.94          12.45      17.8               0.271                 1.160
 ``engine``      Full load    16.68      13.35         30.03      42.9
 ``engine``      Idle         9.17       0.00          9.17       13.1
@@ -171,15 +175,17 @@ Sign-off's whole runs of the same build, on its workload:
 ===============  ===========  ================  ===========
 sign-off run     power_mw     macro_power_mw    logic (mW)
 ===============  ===========  ================  ===========
-``engine_1g``    67.734       56.547            11.186
-``demapper_1g``  316.659      304.552           12.107
+``engine_1g``    25.289       22.097            3.191
+``demapper_1g``  141.461      134.771           6.690
 ``engine``       61.371       50.980            10.391
 ``demapper``     286.734      275.795           10.939
 ===============  ===========  ================  ===========
 
-In the engine's ``power_mw`` at 1 GHz, 41.55 mW is the memories' Liberty power and 15.0 mW their fixed figures; at the top, 270.93 mW is the four engines' runs, 16.94 mW the top memories' Liberty power and 16.68 mW their fixed figures (``make power-breakdown-1g``).
-The reading agrees with sign-off's logic power within 2% at every level: engines +1.35% (1 GHz) and +1.19% (900 MHz), tops +0.06% and -0.37%.
-Between release 1.2 and release 1.3 it moves the 1 GHz levels the way sign-off does (engine -0.349 mW against -0.355 mW, top -0.024 mW against -0.027 mW; ``make power-sign``).
+The 1 GHz sign-off runs are those of the release 1.4 record and the 900 MHz ones those of release 1.0.1, which every record since gave again.
+At 1 GHz the memories' Liberty power in ``macro_power_mw`` now follows their gated clocks, so it fell with the idle gating (engine 22.10 mW against 56.55 mW in release 1.3); at the top it also holds the four engines' runs.
+An idle 1 GHz block, the top's own logic and four engines, draws 7.8 mW of logic (50.0 mW in release 1.3), and at full load 86.2 mW (93.8 mW).
+The reading agrees with sign-off's logic power within 2% at every level: at 1 GHz engine +0.05% and top -0.52% (release 1.4), at 900 MHz engine +1.19% and top -0.37% (release 1.3 record).
+Between release 1.3 and release 1.4 it moves the 1 GHz levels the way sign-off does (engine -8.144 mW against -7.995 mW, top -5.458 mW against -5.417 mW; ``make power-sign``).
 All these figures are estimates: the activity comes from a simulation without cell delays, and the memories' power from the specification's figures.
 
 Scan
@@ -354,20 +360,29 @@ The engine's timing models of this grade are written with the inputs of a gate t
 The engine pins of the 1 GHz engine carry input and output delays of 600 ps inside the top, and the reset inputs are bounded to 1,000 ps from the pin (the Daisywheel-SDM Specification, section Speed grade at 1 GHz).
 Macro power at 1 GHz is 2.78 mW for each 64x256 or 256x128 macro and 1.11 mW for each 64x64 or 32x46 macro.
 
-The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins (``make handoff-check-1g`` in the release 1.3 record build).
-``ctrl_clk`` must therefore reach its pin no more than 2 ps after the ``clk`` edge that it rises with, and no more than 52 ps before it.
-Release 1.2 allowed 15 ps after; the release 1.3 top, whose hold repair aims 20 ps clear only into ``ctrl_clk`` registers, keeps 2.0 ps at SS on a ``clk`` to ``ctrl_clk`` path, so the chip must deliver the two clocks together within that.
+The 1 GHz grade gates idle lanes (the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz).
+A lane's registers, register files and table memory are clocked only while the lane holds a group or a cell, during reset and, for the table memory, in the cycles of a broadcast write.
+Each lane's broadcast row and data registers are clocked only in the cycle of a broadcast write, and each egress slot's part of a group only when that cell arrives.
+Nothing changes at the ports: outputs, cycles, throughput and latency are those of the 900 MHz grade and of release 1.3.
+An idle block therefore draws little more than its clock trunks, its port registers and leakage, and its power follows the load (Power by load).
+Each 1 GHz engine has 12 clock gates and the 1 GHz top 220, whose test enables chip-level shift constraints must leave free as above.
+
+The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins (``make handoff-check-1g`` in the release 1.4 record build).
+``ctrl_clk`` must therefore reach its pin no more than 25 ps after the ``clk`` edge that it rises with, and no more than 69 ps before it.
+The top repairs hold on both crossings 40 ps clear, so that a divided ``ctrl_clk`` may come late, and ``make check-targets-1g`` holds the window to at least 20 ps each way at SS and FF.
+Release 1.3 allowed 2 ps after and 52 ps before, release 1.2 15 ps after.
+The 900 MHz grade's window is as released: 13 ps after and 46 ps before (section Clocks).
 
 ==========================  ==============  ==============  ==============  ==============
 crossing                    setup, SS (ps)  hold, SS (ps)   setup, FF (ps)  hold, FF (ps)
 ==========================  ==============  ==============  ==============  ==============
-``clk`` to ``ctrl_clk``     536.3           2.0             712.9           20.5
-``ctrl_clk`` to ``clk``     194.1           129.1           556.1           52.9
+``clk`` to ``ctrl_clk``     443.7           25.4            650.1           26.4
+``ctrl_clk`` to ``clk``     120.1           172.9           517.4           69.4
 ==========================  ==============  ==============  ==============  ==============
 
-The read-back of the 1 GHz base views gives a worst setup slack at SS of 76.3 ps for the engine and 80.1 ps for the top, and a hold slack at FF of 8.3 ps and 6.4 ps.
-Sign-off's whole runs read 82.8 ps and 83.6 ps in setup, and 8.0 ps and 8.1 ps in hold, on its own extraction, so the hand-off's router extraction is on the safe side at this grade but for the engine's hold at FF, which it reads 0.3 ps better than sign-off.
-The ECO views read the same but for the engine's setup at SS (76.0 ps).
+The read-back of the 1 GHz base views of release 1.4 gives a worst setup slack at SS of 97.2 ps for the engine and 63.3 ps for the top, and a hold slack at FF of 7.3 ps and 8.0 ps.
+Sign-off's whole runs read 102.2 ps and 61.6 ps in setup, and 6.8 ps and 7.8 ps in hold, on its own extraction, so the hand-off's router extraction reads the engine's setup 5.0 ps worse but its hold 0.5 ps better, and the top 1.7 ps better in setup and 0.2 ps better in hold, which has not been traced.
+The ECO views read the same as the base views (``make handoff-check-1g``).
 
 Spare cells of the 1 GHz grade
 ==============================
