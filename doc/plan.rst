@@ -923,9 +923,10 @@ type           cone, a lane    cluster, a lane
 total          45              86
 =============  ==============  =================
 
-A cluster is a box 4 um wide, centred 4 um from the centre of the lane's ``llr_high`` registers toward its ``high_wide_q`` registers, where the cone starts.
+A cluster is a box 4 um wide, centred on the line from the centre of the lane's ``llr_high`` registers to that of its ``high_wide_q`` registers, where the cone starts, halfway along it and at least 4 um from the former.
 Its lower edge is set as if the box held its cells at about 60% density, and the cells take free sites row by row upward from there.
-This places each cluster in the low-density area that the clip stage keeps beside its output registers.
+Up to release 1.3 the cluster stood 4 um from the ``llr_high`` registers, in the low-density area that the clip stage keeps beside them.
+In the gated 1 GHz engine of release 1.4 the two groups of registers of lane 1 came 90 um apart, and the cone's inputs, carried that far from registers of the smallest drive, missed the slew limit, so the cluster moved halfway.
 
 The general reserve is a grid of groups with a 22 um pitch over the engine's rows, starting half a pitch in from the lower left corner of the core.
 A point is skipped where its group's 3 by 2 um box leaves the rows or overlaps a macro, its 2 um halo, a fixed cell or a placement blockage, which leaves 19 groups.
