@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 1.4 (record run, release runs pending)
+----------------------------------------------
+
+Release 1.4 gates idle lanes in the 1 GHz grade and widens the window for
+``ctrl_clk`` at 1 GHz (design review DR39 to DR44, run record idle_1g.rst).
+The 1 GHz RTL and layouts changed; the 900 MHz RTL, layouts and ECO copy did
+not.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 85ca858
+rebuilt every level from RTL to GDS and ran the eight whole sign-off runs
+with ``--record`` from 23:00 to about 00:55 UTC, beside other work on the
+machine. The four 900 MHz configurations and ``engine_1g`` and
+``demapper_1g`` passed; ``engine_1g_eco`` failed::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL engine_1g_eco (not signed off): 26 passed; failed: rtl, routing, electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL demapper_1g_eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+The ECO's inputs in lane 1 missed the slew limit at SS (357 ps against
+320 ps), its route left three corner-spacing faults on M4, and sign-off's
+rtl check left five registers of lane 2 unpaired; ``demapper_1g_eco``
+failed ``levels`` for the engine's verdict. The idle gating's placement had
+put lane 1's ``high_wide_q`` registers 90 um from its ``llr_high``
+registers, beside which the spare cluster stood. Commit e8c4ed8 puts each
+cluster halfway between them; the record build was stopped during its own
+checks (the 900 MHz ones were run again whole afterwards), brought to that
+commit, and its 1 GHz levels rebuilt. The rebuilt ``engine_1g`` passed its
+whole run with ``--record``; the rebuilt top failed sign-off's clocks check
+on a table memory's clock leaf (62.0 ps at TT against 60 ps, two pins)::
+
+    SIGNOFF PASS engine_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL demapper_1g (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Commit 7411271 drives each memory's clock leaf with the tree's largest
+buffer; the top and the ECO top were rebuilt in the record build at that
+commit and the three remaining 1 GHz configurations run again with
+``--record``::
+
+    SIGNOFF PASS demapper_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+With the ``engine_1g`` run above, all eight configurations passed their
+whole runs with ``--record`` in the record build. runs/signoff.csv takes
+the recorded figures: the 1 GHz rows changed, the 900 MHz rows did not.
+
+The project's own checks of the record build: the 900 MHz list (``make -k``
+of ``OWN_CHECKS``) passed whole on the record's layouts; the 1 GHz list and
+the bursty benches ran on the rebuilt 1 GHz levels:
+
+    FROZEN PASS 9 layouts as in release 1.0.1                    (900 MHz list, exit 0)
+    FLAT PASS func.slow / func.fast / shift.slow / shift.fast     (1 GHz +74.5 ps setup at SS, +7.3 ps hold at FF)
+    TARGETS PASS                                                  (1 GHz, with the release 1.4 power and ctrl_clk targets)
+    own-targets-faults: each check failed on its bad input
+    SCAN PASS on every chain; scan-flush-fault failed as it must
+    ECO TARGETS PASS                                              (metal-only on the rebuilt base)
+    base: 14 read-back sessions passed; eco: 14 read-back sessions passed
+    POWER PASS engine_1g: 25.29 mW in 10 units; POWER PASS demapper_1g: 141.46 mW in 10 units
+    loop-proof-1g, equiv-idle-1g and their fault cases, spare checks and faults: passed
+    IDLE BENCH PASS (short, four long seeds, and the final 1 GHz netlists); idle-bench-fault and idle-intent-fault failed as they must
+
+The 1 GHz list ran in three parts (engine-only checks at commit e8c4ed8,
+the rest on the rebuilt top at commit 7411271), each exiting 0. An earlier
+run of ``own-targets-faults-1g`` in the same build, made by hand beside the
+last sign-off run, stopped at the short-period fault case although its log
+held the expected ``FLAT FAIL setup slack`` line; the same target in the
+record's own sequence passed. The cause was not traced.
+
+The release runs (``signoff run --release`` on each configuration) have
+not run: the eight of them take about two hours, which the session did not
+leave after the rebuilds. Release 1.4 therefore has no commit yet.
+
 Release 1.3
 -----------
 

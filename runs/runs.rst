@@ -37,6 +37,12 @@ top 1 GHz, power       signoff   +83.6        0          +8.1        0         0
 engine 1 GHz, ECO 1.3  signoff   +82.6        0          +7.9        0         1         3,532        power_1g.rst
 engine 1 GHz, patched  signoff   +82.6        0          +7.9        0         0         3,532        power_1g.rst
 top 1 GHz, ECO 1.3     signoff   +83.6        0          +8.1        0         0         6,290        power_1g.rst
+top 1 GHz, slot gates  timing    +80.4        0          +5.3                                         idle_1g.rst
+top 1 GHz, cell gates  timing    +72.1        0          +9.1                                         idle_1g.rst
+engine 1 GHz, idle     signoff   +102.2       0          +6.8        0         0         3,539        idle_1g.rst
+top 1 GHz, idle        signoff   +61.6        0          +7.8        0         0         6,683        idle_1g.rst
+engine 1 GHz, ECO 1.4  signoff   +102.2       0          +7.1        0         0         3,539        idle_1g.rst
+top 1 GHz, ECO 1.4     signoff   +61.6        0          +7.8        0         0         6,683        idle_1g.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
@@ -65,3 +71,12 @@ slack before and after the restructure), llr_tag_removal.rst,
 mutant_survivors.rst, scan_flush.rst (scan flush of the final netlists) and
 handoff_timing.rst (shift-mode constraints that the open timer times, and the
 hand-off's slack against sign-off's).
+
+The idle rows of the 1 GHz grade (release 1.4) come from ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 85ca858 with its 1 GHz
+levels rebuilt in the same build at commit 7411271. The two trial tops are
+sign-off's timing and clocks checks (``signoff run --only``) in the
+development build: one gate over each egress slot (clocks failed on a
+memory leaf at 74.9 ps against 60 ps at TT), and a gate for each cell
+before the port buffer and memory leaf fixes (electrical failed on
+``m_axis_tready``).

@@ -25,40 +25,40 @@ demapper_1g,bench_llrs_per_cycle,54.04
 demapper_1g,bench_llrs_per_cycle_after_backpressure,53.99
 demapper_1g,bench_llrs_per_lane_cycle,4.504
 demapper_1g,bench_set_change_cycles,81
-demapper_1g,cell_area_um2,6290.48
+demapper_1g,cell_area_um2,6683.34
 demapper_1g,core_area_um2,79572.6
 demapper_1g,die_area_um2,99419.4
 demapper_1g,excepted_endpoints,8
 demapper_1g,exceptions,4
-demapper_1g,hold_slack_ns,0.008119
+demapper_1g,hold_slack_ns,0.007793
 demapper_1g,llrs_per_lane_cycle,4.50333
 demapper_1g,max_delays_ns,1
 demapper_1g,period_ns,1
-demapper_1g,power_mw,316.659
-demapper_1g,setup_slack_ns,0.083639
-demapper_1g,synth_cells,28292
-demapper_1g,timed_endpoints,38176
-demapper_1g,wire_length_um,621260
+demapper_1g,power_mw,141.461
+demapper_1g,setup_slack_ns,0.06161
+demapper_1g,synth_cells,28969
+demapper_1g,timed_endpoints,38464
+demapper_1g,wire_length_um,621788
 demapper_1g_eco,bench_cycles,1022
 demapper_1g_eco,bench_lanes,12
 demapper_1g_eco,bench_llrs_per_cycle,54.04
 demapper_1g_eco,bench_llrs_per_cycle_after_backpressure,53.99
 demapper_1g_eco,bench_llrs_per_lane_cycle,4.504
 demapper_1g_eco,bench_set_change_cycles,81
-demapper_1g_eco,cell_area_um2,6290.48
+demapper_1g_eco,cell_area_um2,6683.34
 demapper_1g_eco,core_area_um2,79572.6
 demapper_1g_eco,die_area_um2,99419.4
 demapper_1g_eco,excepted_endpoints,8
 demapper_1g_eco,exceptions,4
-demapper_1g_eco,hold_slack_ns,0.008119
+demapper_1g_eco,hold_slack_ns,0.007793
 demapper_1g_eco,llrs_per_lane_cycle,4.50333
 demapper_1g_eco,max_delays_ns,1
 demapper_1g_eco,period_ns,1
-demapper_1g_eco,power_mw,316.751
-demapper_1g_eco,setup_slack_ns,0.083639
-demapper_1g_eco,synth_cells,28292
-demapper_1g_eco,timed_endpoints,38176
-demapper_1g_eco,wire_length_um,621260
+demapper_1g_eco,power_mw,141.532
+demapper_1g_eco,setup_slack_ns,0.06161
+demapper_1g_eco,synth_cells,28969
+demapper_1g_eco,timed_endpoints,38464
+demapper_1g_eco,wire_length_um,621788
 demapper_eco,bench_cycles,1022
 demapper_eco,bench_lanes,12
 demapper_eco,bench_llrs_per_cycle,54.04
@@ -103,36 +103,36 @@ engine_1g,bench_llrs_per_cycle,54.04
 engine_1g,bench_llrs_per_cycle_after_backpressure,53.99
 engine_1g,bench_llrs_per_lane_cycle,4.504
 engine_1g,bench_set_change_cycles,81
-engine_1g,cell_area_um2,3532.38
+engine_1g,cell_area_um2,3538.58
 engine_1g,core_area_um2,17126.8
 engine_1g,die_area_um2,17697.2
 engine_1g,excepted_endpoints,0
 engine_1g,exceptions,2
-engine_1g,hold_slack_ns,0.007955
+engine_1g,hold_slack_ns,0.006752
 engine_1g,period_ns,1
-engine_1g,power_mw,67.7336
-engine_1g,setup_slack_ns,0.082763
-engine_1g,synth_cells,18796
-engine_1g,timed_endpoints,21915
-engine_1g,wire_length_um,185243
+engine_1g,power_mw,25.2888
+engine_1g,setup_slack_ns,0.102213
+engine_1g,synth_cells,18947
+engine_1g,timed_endpoints,21924
+engine_1g,wire_length_um,187238
 engine_1g_eco,bench_cycles,1022
 engine_1g_eco,bench_lanes,12
 engine_1g_eco,bench_llrs_per_cycle,54.04
 engine_1g_eco,bench_llrs_per_cycle_after_backpressure,53.99
 engine_1g_eco,bench_llrs_per_lane_cycle,4.504
 engine_1g_eco,bench_set_change_cycles,81
-engine_1g_eco,cell_area_um2,3532.38
+engine_1g_eco,cell_area_um2,3538.58
 engine_1g_eco,core_area_um2,17126.8
 engine_1g_eco,die_area_um2,17697.2
 engine_1g_eco,excepted_endpoints,0
 engine_1g_eco,exceptions,2
-engine_1g_eco,hold_slack_ns,0.007922
+engine_1g_eco,hold_slack_ns,0.00711
 engine_1g_eco,period_ns,1
-engine_1g_eco,power_mw,67.7567
-engine_1g_eco,setup_slack_ns,0.082563
-engine_1g_eco,synth_cells,18938
-engine_1g_eco,timed_endpoints,21915
-engine_1g_eco,wire_length_um,187333
+engine_1g_eco,power_mw,25.306
+engine_1g_eco,setup_slack_ns,0.102213
+engine_1g_eco,synth_cells,18925
+engine_1g_eco,timed_endpoints,21924
+engine_1g_eco,wire_length_um,189611
 engine_eco,bench_cycles,1022
 engine_eco,bench_lanes,12
 engine_eco,bench_llrs_per_cycle,54.04
