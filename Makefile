@@ -18,7 +18,7 @@ include power_reading.mk
 include idle_proof.mk
 include idle_bench.mk
 
-.PHONY: all ci model-check bench function early-engine early-demapper
+.PHONY: all ci model-check bench function early-engine early-demapper folder-lock-fault
 
 all: engine images-engine
 
@@ -81,10 +81,23 @@ function:
 # what CI runs on every landing
 CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault \
 	check-engine-1g early-engine-1g spare-mix-check-1g spare-mix-fault-1g loop-proof-1g equiv-idle-1g \
-	idle-bench idle-bench-fault idle-intent-fault
+	idle-bench idle-bench-fault idle-intent-fault idle-table-intent-fault folder-lock-fault
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# the folder lock of the fault cases: a second run must be refused while a
+# live process holds the folder, and a lock left by an ended run is taken over
+folder-lock-fault:
+	rm -rf build/ci/folder_lock && mkdir -p build/ci/folder_lock
+	sleep 600 & holder=$$!; \
+	scripts/folder_lock.sh take build/ci/folder_lock/faults $$holder || { kill $$holder; exit 1; }; \
+	scripts/folder_lock.sh take build/ci/folder_lock/faults $$$$ > build/ci/folder_lock/busy.log; status=$$?; \
+	kill $$holder; wait $$holder; test $$status -eq 1
+	grep -qx "FOLDER BUSY build/ci/folder_lock/faults: held by process [0-9]*; run one at a time" build/ci/folder_lock/busy.log
+	scripts/folder_lock.sh take build/ci/folder_lock/faults $$$$ > build/ci/folder_lock/stale.log
+	grep -q "has ended, taking its stale lock" build/ci/folder_lock/stale.log
+	@echo "folder-lock-fault: a held folder was refused and a stale lock taken over, as they must"
 
 # the model check must fail on a record saturated below the clip
 model-check-fault:
@@ -110,14 +123,15 @@ LAYOUTS := engine gds-demapper eco-engine eco-demapper
 SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco
 OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
 	scan-flush scan-flush-fault reset-xcheck random-start own-sim-faults loop-proof loop-proof-fault loop-paths \
-	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown
+	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown \
+	own-targets-busy-fault
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
 	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof spare-clearance-fault \
 	spare-cone-proof-fault power-breakdown power-breakdown-fault loop-proof loop-proof-fault equiv-idle equiv-idle-fault \
-	idle-bench-netlist
+	idle-bench-netlist own-targets-busy-fault
 # the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL
-IDLE_BENCHES := idle-bench idle-bench-long idle-bench-fault idle-intent-fault
+IDLE_BENCHES := idle-bench idle-bench-long idle-bench-fault idle-intent-fault idle-table-intent-fault
 
 .PHONY: signoff
 signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)

@@ -15,7 +15,8 @@ BURST_RTL := $(CHECKS_RTL)
 BURST_GATED_RTL := $(addprefix $(GRADE_SRC)/base/,$(BURST_RTL))
 BURST_BENCH := tests/idle_bench.sv
 
-.PHONY: idle-bench idle-bench-long idle-bench-netlist-1g idle-bench-fault idle-intent-fault
+.PHONY: idle-bench idle-bench-long idle-bench-netlist-1g idle-bench-fault idle-intent-fault \
+	idle-table-intent-fault
 
 $(BURST_DIR)/frozen/files.f: $(BURST_RTL) scripts/prefix_modules.py
 	rm -rf $(@D)
@@ -110,12 +111,14 @@ idle-bench-netlist-1g: $(BURST_MODELS) $(BURST_DIR)/frozen/files.f scripts/drop_
 BURST_FAULTS := $(BURST_DIR)/faults
 BURST_FAULT_PHASES ?= 40
 
-# $(call burst_fault,NAME,SED): a copy with the script applied to the lane, and its file list
+# $(call burst_fault,NAME,SED[,FILE]): a copy with the script applied to one source
+# (the lane unless FILE names another), and its file list
+burst_fault_file = $(if $(1),$(1),engine_lane.sv)
 define burst_fault
 	rm -rf $(BURST_FAULTS)/$(1) && mkdir -p $(BURST_FAULTS)/$(1)
 	cp -r $(GRADE_SRC)/base/rtl $(BURST_FAULTS)/$(1)/rtl
-	sed -f $(2) $(GRADE_SRC)/base/rtl/engine_lane.sv > $(BURST_FAULTS)/$(1)/rtl/engine_lane.sv
-	! cmp -s $(GRADE_SRC)/base/rtl/engine_lane.sv $(BURST_FAULTS)/$(1)/rtl/engine_lane.sv
+	sed -f $(2) $(GRADE_SRC)/base/rtl/$(call burst_fault_file,$(3)) > $(BURST_FAULTS)/$(1)/rtl/$(call burst_fault_file,$(3))
+	! cmp -s $(GRADE_SRC)/base/rtl/$(call burst_fault_file,$(3)) $(BURST_FAULTS)/$(1)/rtl/$(call burst_fault_file,$(3))
 	printf '%s\n' $(CHECKS_MACROS) $(addprefix $(BURST_FAULTS)/$(1)/,$(BURST_RTL)) > $(BURST_FAULTS)/$(1)/files.f
 	cat $(BURST_DIR)/frozen/files.f >> $(BURST_FAULTS)/$(1)/files.f
 	echo $(BURST_BENCH) >> $(BURST_FAULTS)/$(1)/files.f
@@ -140,3 +143,16 @@ idle-intent-fault: $(BURST_RTL_INPUTS) tests/cases/idle_lane_open.sed
 	@echo "$$(grep -c "lane clock runs after 64 cycles without work" $(BURST_FAULTS)/lane_open.log) firings"
 	gzip -f $(BURST_FAULTS)/lane_open.log
 	@echo "idle-intent-fault: the intent assertion fired on the lane gate held open, as it must"
+
+# With the table gate open whenever the lane is not stalled (release 1.3's
+# enable), the ports still agree with release 1.3 and only the table gate's
+# intent assertion fails the run.
+idle-table-intent-fault: $(BURST_RTL_INPUTS) tests/cases/idle_table_open.sed
+	$(call burst_fault,table_open,tests/cases/idle_table_open.sed,level_lookup.sv)
+	! $(call burst_run,$(BURST_FAULTS)/table_open/files.f,$(BURST_SEED),$(BURST_FAULT_PHASES),$(BURST_FAULTS)/table_open.log)
+	grep -m1 -A1 "table clock runs after 64 cycles without a lookup or a write" $(BURST_FAULTS)/table_open.log
+	! grep -q "^IDLE BENCH MISMATCH" $(BURST_FAULTS)/table_open.log
+	! grep -q "lane clock runs after 64 cycles without work" $(BURST_FAULTS)/table_open.log
+	@echo "$$(grep -c "table clock runs after 64 cycles without a lookup or a write" $(BURST_FAULTS)/table_open.log) firings"
+	gzip -f $(BURST_FAULTS)/table_open.log
+	@echo "idle-table-intent-fault: the intent assertion fired on the table gate held open, as it must"

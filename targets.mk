@@ -6,7 +6,7 @@ FLAT_DIR ?= $(FLOW_BUILD)/flat
 FLAT_TIMEOUT ?= 1800
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 
-.PHONY: flat-timing check-targets own-targets-faults
+.PHONY: flat-timing check-targets own-targets-faults own-targets-busy-fault
 
 # top parasitics
 # The top flow writes no SPEF, so the routed DEF is extracted here, with the
@@ -80,6 +80,7 @@ TARGET_FAULTS = $(FLAT_DIR)/faults
 own-targets-faults: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) $(FLAT_TOP_DEF) \
 		scripts/flat_timing.tcl scripts/check_targets.py tests/cases/target_faults.py tests/cases/flat_short_period.sed \
 		$(if $(filter 1g,$(GRADE)),scripts/spares.py $(SPARE_MIX))
+	scripts/folder_lock.sh take $(TARGET_FAULTS) $$PPID
 	@mkdir -p $(TARGET_FAULTS)/missing_spef $(TARGET_FAULTS)/unannotated $(TARGET_FAULTS)/short_period
 	! $(call flat_session,func.slow,$(TARGET_FAULTS)/missing_spef/timing.log,$(DEMAPPER_CONSTRAINTS),$(FLAT_TOP_SPEF),$(TARGET_FAULTS)/engine.spef)
 	grep -m1 "FLAT FAIL missing file $(TARGET_FAULTS)/engine.spef" $(TARGET_FAULTS)/missing_spef/timing.log
@@ -140,7 +141,26 @@ ifeq ($(GRADE),1g)
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,,,$(TARGET_FAULTS)/window_narrow.log) > $(TARGET_FAULTS)/window.log 2>&1
 	grep -m1 "^FAIL  ctrl_clk late, window_narrow.log  *2.0 ps allowed" $(TARGET_FAULTS)/window.log
 endif
+	scripts/folder_lock.sh release $(TARGET_FAULTS) $$PPID
 	@echo "own-targets-faults: each check failed on its bad input"
+
+# The fault cases' logs are written with '>' into one folder, so two runs at
+# once in one build truncate each other's logs, and a grep can then miss a
+# line that the log holds afterwards. The target therefore holds its folder
+# for the run (scripts/folder_lock.sh) and refuses while another run holds it.
+# Its own fault case: with the folder held by a live process, the target
+# must stop at its first line and run no timing session.
+own-targets-busy-fault:
+	@mkdir -p $(TARGET_FAULTS)
+	rm -rf $(TARGET_FAULTS).busy && mkdir -p $(TARGET_FAULTS).busy
+	sleep 600 & holder=$$!; \
+	scripts/folder_lock.sh take $(TARGET_FAULTS) $$holder || { kill $$holder; exit 1; }; \
+	$(MAKE) --no-print-directory own-targets-faults > $(TARGET_FAULTS).busy/run.log 2>&1; status=$$?; \
+	scripts/folder_lock.sh release $(TARGET_FAULTS) $$holder; kill $$holder; \
+	test $$status -ne 0
+	grep -m1 "^FOLDER BUSY $(TARGET_FAULTS): held by process [0-9]*; run one at a time$$" $(TARGET_FAULTS).busy/run.log
+	! grep -q "sta -no_splash" $(TARGET_FAULTS).busy/run.log
+	@echo "own-targets-busy-fault: the fault cases refused a folder that another run held, as they must"
 
 # worst setup paths into the recursion loops at SS, base and ECO revisions
 LOOP_PATHS_DIR ?= $(FLOW_BUILD)/loop

@@ -237,7 +237,7 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - The intent assertion (no work for a few cycles means the gates are closed) fires on a broadcast to an idle lane, which opens the table gate for 64 cycles, and on a core reset, which forces the lane gate open for 8 cycles or more, so the locked testbench's table and reset runs would fail.
      - medium
      - The assertions read: after 64 cycles with no group at the pins, no stall, no reset and no broadcast write the lane gate's enable is low, and after 64 cycles with no lookup, no reset and no broadcast write the table gate's enable is low.
-     - the locked testbench in sign-off's bench of both 1 GHz levels; ``make idle-intent-fault`` (enable forced open)
+     - the locked testbench in sign-off's bench of both 1 GHz levels; ``make idle-intent-fault`` (lane enable forced open) and ``make idle-table-intent-fault`` (table enable forced open)
    * - DR43
      - The 1% bar for the enables' cost was set on sign-off's workload, on which every lane is thought busy. That workload is light (own reading 11.34 mW, against 18.22 mW at full load and 9.86 mW idle), so gating lowers it and the bar cannot show what the enables cost.
      - medium

@@ -67,7 +67,7 @@ Open, or noticed and left alone:
 
 The project needs the machine's sign-off command `signoff`, Verilator, OpenROAD with `sta`, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never committed.
 
-The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, the check of the 1 GHz spare mix against its mapped cone with its fault case, the loop proof of the 1 GHz patched copy, its equivalence with release 1.3's RTL at all but the named gate enables, and the bursty side-by-side bench with its two fault cases. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of e8c4ed8 it passed its 27 steps in 21 minutes beside the release 1.4 record run.
+The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, the check of the 1 GHz spare mix against its mapped cone with its fault case, the loop proof of the 1 GHz patched copy, its equivalence with release 1.3's RTL at all but the named gate enables, the bursty side-by-side bench with its three fault cases, and the fault case of the lock that keeps two runs of the own targets' fault cases out of one folder. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of e8c4ed8 it passed its 27 steps in 21 minutes beside the release 1.4 record run.
 
 | command | what it does |
 |---|---|
@@ -83,8 +83,9 @@ The test command is `make ci`. It runs the reference-model check and its fault c
 | `make images-engine images-demapper` | floorplan, placement, congestion and routed pictures |
 | `make NAME-1g` | the target NAME for the 1 GHz grade, in build/1g (for example `make engine-1g gds-demapper-1g eco-engine-1g eco-demapper-1g`) |
 | `make sources-1g` | the 1 GHz grade's copies of the sources: `rtl/` with idle/*.patch (base), and then the patches of eco/ (ECO) |
-| `make idle-bench idle-bench-long idle-bench-netlist-1g` | the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL, short, long, and on the final 1 GHz netlists; `idle-bench-fault` and `idle-intent-fault` are its fault cases |
+| `make idle-bench idle-bench-long idle-bench-netlist-1g` | the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL, short, long, and on the final 1 GHz netlists; `idle-bench-fault`, `idle-intent-fault` (lane gate held open) and `idle-table-intent-fault` (table gate held open) are its fault cases |
 | `make equiv-idle-1g loop-proof-1g` | the 1 GHz patched copy against release 1.3's RTL, differing only at the gate enables of idle/gate_enables.txt, and its loops against the RTL freeze; `equiv-idle-fault-1g` and `loop-proof-fault-1g` are their fault cases |
+| `make own-targets-faults own-targets-busy-fault` | the fault cases of the own targets and flat timing, each of which must fail on its bad input; the run holds its folder (scripts/folder_lock.sh) and refuses while another run holds it, and `own-targets-busy-fault` (and `folder-lock-fault` in CI) is that lock's fault case |
 | `make frozen-layouts frozen-layouts-fault` | the 900 MHz routed DEFs and GDS against release 1.0.1's digests, and the check's fault cases |
 | `make spare-mix-1g spare-mix-check-1g` | the 1 GHz ECO's scaling cone mapped onto the spare types, and the table of spares per lane (flow/1g/spare_mix.tsv) rebuilt from it or checked against it; `spare-mix-fault-1g`, `spare-cone-proof-1g` and `spare-cone-proof-fault-1g` are the check's fault case and the proof of the mapped combiner |
 | `make eco-trial-1g` | a trial route of the 1 GHz metal-only ECO on every engine layer, with the count of changed shapes on each layer |
