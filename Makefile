@@ -147,7 +147,28 @@ signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
 # The 900 MHz revisions are frozen at release 1.0.1, so their routed DEFs and
 # GDS must come out of this build as they were released.
 FROZEN_REFERENCE := runs/frozen_layouts.tsv
-FROZEN_FAULTS := build/frozen/faults
+
+# the routed layouts of both grades against those of another build of them
+# (GDS with the date fields zeroed); the fault case moves one cell in a copy
+COMPARE_BUILD ?=
+.PHONY: layouts-compare layouts-compare-fault
+layouts-compare:
+	@test -n "$(COMPARE_BUILD)" || { echo "layouts-compare: set COMPARE_BUILD to another build folder"; exit 1; }
+	python3 scripts/frozen_layouts.py compare --build build --other $(COMPARE_BUILD)
+
+layouts-compare-fault: tests/cases/frozen_moved_cell.awk tests/cases/frozen_restamped.py
+	rm -rf build/compare_fault && mkdir -p build/compare_fault
+	python3 scripts/frozen_layouts.py link --build build --to build/compare_fault/moved_cell
+	rm build/compare_fault/moved_cell/1g/engine/final/engine.def
+	awk -f tests/cases/frozen_moved_cell.awk build/1g/engine/final/engine.def > build/compare_fault/moved_cell/1g/engine/final/engine.def
+	! python3 scripts/frozen_layouts.py compare --build build/compare_fault/moved_cell --other build > build/compare_fault/moved_cell.log
+	grep -q "^FAIL  1g/engine/final/engine.def: differs" build/compare_fault/moved_cell.log
+	grep -q "^COMPARE FAIL 1 of 18" build/compare_fault/moved_cell.log
+	python3 scripts/frozen_layouts.py link --build build --to build/compare_fault/restamped
+	rm build/compare_fault/restamped/1g/engine/final/engine.gds
+	python3 tests/cases/frozen_restamped.py build/1g/engine/final/engine.gds build/compare_fault/restamped/1g/engine/final/engine.gds
+	python3 scripts/frozen_layouts.py compare --build build/compare_fault/restamped --other build > build/compare_fault/restamped.log
+	@echo "layouts-compare-fault: the comparison failed on the moved cell and passed the restamped GDS, as it must"
 
 .PHONY: frozen-layouts frozen-layouts-fault
 frozen-layouts:

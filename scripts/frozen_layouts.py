@@ -18,6 +18,9 @@ LAYOUTS = [
     "eco/demapper/final/demapper.gds",
 ]
 
+# routed layouts of the 1 GHz revisions, under the build folder
+LAYOUTS_1G = ["1g/" + name for name in LAYOUTS]
+
 # GDS records that carry the writer's dates
 BGNLIB = 0x0102
 BGNSTR = 0x0502
@@ -64,19 +67,49 @@ def read_reference(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["check", "write", "copy"])
+    parser.add_argument("action", choices=["check", "write", "copy", "link", "compare"])
     parser.add_argument("--build", required=True)
     parser.add_argument("--reference")
     parser.add_argument("--source", default="")
     parser.add_argument("--to")
+    parser.add_argument("--other", help="compare: a second build of both grades")
     arguments = parser.parse_args()
     build = Path(arguments.build)
+
+    if arguments.action == "compare":
+        # the routed layouts of both grades in two builds, file by file
+        other = Path(arguments.other)
+        differ = 0
+        for name in LAYOUTS + LAYOUTS_1G:
+            mine, theirs = build / name, other / name
+            if not mine.is_file() or not theirs.is_file():
+                print(f"FAIL  {name}: missing from {build if not mine.is_file() else other}")
+                differ += 1
+            elif digest(mine) == digest(theirs):
+                print(f"same  {name}")
+            else:
+                print(f"FAIL  {name}: differs between {build} and {other}")
+                differ += 1
+        total = len(LAYOUTS) + len(LAYOUTS_1G)
+        if differ:
+            print(f"COMPARE FAIL {differ} of {total} layouts differ or are missing")
+            return 1
+        print(f"COMPARE PASS {total} layouts the same in {build} and {other}")
+        return 0
 
     if arguments.action == "copy":
         for name in LAYOUTS:
             target = Path(arguments.to) / name
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copyfile(build / name, target)
+        return 0
+
+    if arguments.action == "link":
+        # links to both grades' layouts, for a fault case to replace one
+        for name in LAYOUTS + LAYOUTS_1G:
+            target = Path(arguments.to) / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.symlink_to((build / name).resolve())
         return 0
 
     if arguments.action == "write":

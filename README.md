@@ -85,6 +85,7 @@ The test command is `make ci`. It runs the reference-model check and its fault c
 | `make sources-1g` | the 1 GHz grade's copies of the sources: `rtl/` with idle/*.patch (base), and then the patches of eco/ (ECO) |
 | `make idle-bench idle-bench-long idle-bench-netlist-1g` | the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL, short, long, and on the final 1 GHz netlists; `idle-bench-fault`, `idle-intent-fault` (lane gate held open) and `idle-table-intent-fault` (table gate held open) are its fault cases |
 | `make equiv-idle-1g loop-proof-1g` | the 1 GHz patched copy against release 1.3's RTL, differing only at the gate enables of idle/gate_enables.txt, and its loops against the RTL freeze; `equiv-idle-fault-1g` and `loop-proof-fault-1g` are their fault cases |
+| `make layouts-compare COMPARE_BUILD=DIR` | the routed DEFs and GDS of both grades (18 files) against those of another build, GDS with the writer's date fields zeroed; `layouts-compare-fault` is its fault case |
 | `make own-targets-faults own-targets-busy-fault` | the fault cases of the own targets and flat timing, each of which must fail on its bad input; the run holds its folder (scripts/folder_lock.sh) and refuses while another run holds it, and `own-targets-busy-fault` (and `folder-lock-fault` in CI) is that lock's fault case |
 | `make frozen-layouts frozen-layouts-fault` | the 900 MHz routed DEFs and GDS against release 1.0.1's digests, and the check's fault cases |
 | `make spare-mix-1g spare-mix-check-1g` | the 1 GHz ECO's scaling cone mapped onto the spare types, and the table of spares per lane (flow/1g/spare_mix.tsv) rebuilt from it or checked against it; `spare-mix-fault-1g`, `spare-cone-proof-1g` and `spare-cone-proof-fault-1g` are the check's fault case and the proof of the mapped combiner |
