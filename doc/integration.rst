@@ -133,7 +133,7 @@ Power by load
 -------------
 
 The table gives each level of both grades under five loads at TT, as read by the project's own power reading (``make power-reading``).
-The 1 GHz rows come from the final layouts of the release 1.4 record build (a clean clone of commit 85ca858, its 1 GHz levels rebuilt at commit 7411271), read with the scripts of commit 7dbc4be; the 900 MHz rows are those of the release 1.3 record build (scripts at commit 7e90672), whose 900 MHz layouts are release 1.0.1's, and have not changed.
+The 1 GHz rows come from the final layouts of the release 1.4 record build (a clean clone of commit 85ca858, its 1 GHz levels rebuilt at commit 7411271), read with the scripts of commit 7dbc4be; the release 1.4 build (a clean clone of commit 956d104) has the same routed layouts, and its ``make check-targets-1g`` read the same idle and full-load figures; the 900 MHz rows are those of the release 1.3 record build (scripts at commit 7e90672), whose 900 MHz layouts are release 1.0.1's, and have not changed.
 The activity is a gate-level simulation of the final netlists of the grade, all four engines in the top, and the power is read with the layouts' parasitics at TT, 0.7 V.
 
 - Workload run: sign-off's own workload, read whole (7,446 cycles).
@@ -367,7 +367,7 @@ Nothing changes at the ports: outputs, cycles, throughput and latency are those 
 An idle block therefore draws little more than its clock trunks, its port registers and leakage, and its power follows the load (Power by load).
 Each 1 GHz engine has 12 clock gates and the 1 GHz top 220, whose test enables chip-level shift constraints must leave free as above.
 
-The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins (``make handoff-check-1g`` in the release 1.4 record build).
+The crossings between ``clk`` and ``ctrl_clk`` have the worst slacks below in the read-back of the 1 GHz hand-off views in functional mode, both clocks ideal at the pins (``make handoff-check-1g`` in the release 1.4 record build, and the same in the release 1.4 build of commit 956d104).
 ``ctrl_clk`` must therefore reach its pin no more than 25 ps after the ``clk`` edge that it rises with, and no more than 69 ps before it.
 The top repairs hold on both crossings 40 ps clear, so that a divided ``ctrl_clk`` may come late, and ``make check-targets-1g`` holds the window to at least 20 ps each way at SS and FF.
 Release 1.3 allowed 2 ps after and 52 ps before, release 1.2 15 ps after.

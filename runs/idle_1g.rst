@@ -6,7 +6,9 @@ which ``ctrl_clk`` may reach the top's pin. The 900 MHz grade, ``rtl/`` and
 the 900 MHz ECO copy are unchanged. The figures below come from the release
 1.4 record (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
 commit 85ca858, with its 1 GHz levels rebuilt in the same build at commit
-7411271; runs/release.rst) unless they name a trial build.
+7411271; runs/release.rst) unless they name a trial build. The release 1.4
+build, one clean clone of commit 956d104, gave the same 18 routed layouts
+and the same sign-off figures (runs/release.rst, Release 1.4).
 
 Cause
 -----
@@ -145,7 +147,11 @@ Function
 - With ``combiner_holds`` dropped from ``lane_work`` the bench fails (``make
   idle-bench-fault``, first difference on ``m_axis_tdata``), and with the lane
   gate held open the intent assertion fires (``make idle-intent-fault``)
-  while the ports still agree.
+  while the ports still agree. With the table gate held open whenever the
+  lane is not stalled (release 1.3's enable), the table gate's assertion
+  fires and the lane gate's does not, while the ports still agree (``make
+  idle-table-intent-fault``, added after the record; 230,511 firings in 40
+  phases at commit 956d104).
 - The locked testbench passed on the patched copies and their netlists in
   sign-off's bench and gate-level checks of the 1 GHz configurations.
 - The loop proof of the patched copy (``make loop-proof-1g``) proved both

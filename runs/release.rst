@@ -1,13 +1,143 @@
 Releases
 ========
 
-Release 1.4 (record run, release runs pending)
-----------------------------------------------
+Release 1.4
+-----------
+
+Release 1.4 is the commit that adds this record (its message begins
+"Release 1.4:"). Its RTL, scripts and constraints are those
+of commit 956d104, from which one clean clone rebuilt both levels of both
+revisions of both grades, signed them off with ``--record``, ran every own
+check of both grades in the same sequence, and gave the eight release runs.
+The commits after it add ``make layouts-compare`` (4e1b71f), records and
+documents, which no layout or sign-off run reads.
 
 Release 1.4 gates idle lanes in the 1 GHz grade and widens the window for
 ``ctrl_clk`` at 1 GHz (design review DR39 to DR44, run record idle_1g.rst).
-The 1 GHz RTL and layouts changed; the 900 MHz RTL, layouts and ECO copy did
-not.
+The 1 GHz RTL (a patch of copies of the sources) and the 1 GHz layouts
+changed; the 900 MHz RTL, layouts and ECO copy did not (``make
+frozen-layouts`` found the nine frozen files as in release 1.0.1).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 956d104
+rebuilt every level of both revisions of both grades from RTL to GDS and ran
+the eight whole sign-off runs with ``--record`` from 04:07 to 05:40 UTC, in
+one sequence and with no other layout or sign-off run on the machine::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The runs wrote runs/signoff.csv in the clone, and the file came out byte for
+byte as committed from the earlier record build below, every row of both
+grades; the figures lines of the eight runs' verdicts are the same as that
+build's too (runs/excerpts/, now this build's). The layouts repeat at the
+pinned thread count: ``make layouts-compare`` (scripts/frozen_layouts.py
+compare, run from commit 4e1b71f on the two build folders) found the 18
+routed DEFs and GDS of both grades the same as those of the earlier record
+build, the GDS with the writer's date fields zeroed::
+
+    COMPARE PASS 18 layouts the same in (release 1.4 build)/build and (earlier record build)/build
+
+The comparison's fault case (``make layouts-compare-fault``, run in the
+earlier record build) failed on a cell moved in a copy of the 1 GHz engine's
+DEF and passed a GDS written again with new dates.
+
+So the earlier build's two rebuilds at e8c4ed8 and 7411271 left the same
+layouts that one build of 956d104 gives, and no figure of the record
+changed.
+
+The own checks of both grades then ran in the same ``make signoff``
+sequence (``make -k`` of both grades' lists and the bursty benches), from
+05:40 to 07:22 UTC, and all passed; ``make signoff`` ended with exit 0::
+
+    FROZEN PASS 9 layouts as in release 1.0.1
+    FLAT PASS func.slow / func.fast / shift.slow / shift.fast   (900 MHz +138.8 ps setup at SS, +5.4 ps hold at FF; 1 GHz +74.5 ps, +7.3 ps)
+    TARGETS PASS                                                (each grade; the 56 lines of the 1 GHz targets equal the earlier record build's)
+    own-targets-faults: each check failed on its bad input      (each grade)
+    own-targets-busy-fault: the fault cases refused a folder that another run held, as they must   (each grade)
+    SCAN PASS on every chain of the eight final netlists; scan-flush-fault failed as it must
+    ECO TARGETS PASS                                            (each grade, metal-only at 1 GHz)
+    base: 14 read-back sessions passed / eco: 14 read-back sessions passed   (each grade)
+    POWER PASS engine: 61.37 mW; demapper: 286.73 mW; engine_1g: 25.29 mW; demapper_1g: 141.46 mW
+    Named verdict: PASS, the 9 named enables differ and the other 11543 compare points are proved equal
+    Named verdict: PASS, the 96 named enables differ and the other 19142 compare points are proved equal
+    IDLE BENCH PASS   (final 1 GHz netlists; short; four long seeds of 10,000 phases)
+    idle-bench-fault: the bench failed on the lane enable without combiner_holds, as it must
+    idle-intent-fault: the intent assertion fired on the lane gate held open, as it must   (223,384 firings)
+    idle-table-intent-fault: the intent assertion fired on the table gate held open, as it must   (230,511 firings)
+
+and every other fault case (frozen layouts, scan flush, loop proofs,
+ECO model, hand-off read-back, spare mix, spare clearance, spare cone,
+power breakdown, equivalence) failed on its bad input, as it must. The 1 GHz
+targets include the idle (0.773 mW engine, 7.759 mW block) and full-load
+(17.229 and 17.266 mW) readings and the ``ctrl_clk`` window (25.4 ps late,
+69.4 ps early), as in the earlier record build.
+
+``signoff run signoff/NAME.toml -j 12 --release --out build/release/NAME``
+then ran on each of the eight configurations in that build, one at a time
+beside the own checks, from 05:40 to 07:04 UTC. Each top read the verdict
+of its engine's release run (``-D engine_report=build/release/ENGINE/report.json``,
+and its ``levels`` check found that report's PASS), so the release runs
+left the record's reports, which the own checks read, as they were::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The verdict lines of the record's runs and of the release runs are in
+runs/excerpts/ (NAME_signoff.txt and release.txt). One whole sign-off run
+at a time, the eight took 84 minutes.
+
+The short-period stop
+~~~~~~~~~~~~~~~~~~~~~
+
+In the earlier record build a hand-run of ``make own-targets-faults-1g``
+stopped at the grep of its short-period case although the log held the
+expected ``FLAT FAIL setup slack`` line afterwards. The target wrote each
+fault case's log with ``>`` into one folder, ``build/1g/flat/faults``, and
+the hand-run was started while the record's own sequence ran the same target
+in the same build. The record's run wrote the folder's fault files from
+02:58 to 03:04 UTC (their times), the hand-run's sequence, of which the
+target was one step, ended at 02:59:58, and the hand-run's grep of the
+unannotated case's log (a step that passed) already read "binary file
+matches": zero bytes, which a file shows when one process truncates it and
+another goes on writing at its old offset. Most likely the record's
+short-period session truncated the log while the hand-run's session was
+writing it or its grep reading it, so the hand-run read a log that the
+other run had not finished; the line was there once the record's session
+ended. The logs were not kept in a form that shows each step's time, so
+this order is inferred from the file times and the zero bytes. A grep can thus be cut off from a good log by a
+second run, and one run's check could read another run's log.
+
+Commit 956d104 makes the target hold its folder for the whole run
+(scripts/folder_lock.sh, by the make process's id) and refuse, with
+``FOLDER BUSY``, while a live process holds it; the lock of a run that ended
+without releasing it is taken over. ``make own-targets-busy-fault`` (in the
+own checks of both grades) holds the folder from another process and sees
+the target stop at its first line, running no timing session;
+``folder-lock-fault`` in CI does the same for the script alone and sees a
+stale lock taken over. The target still fails each check on its bad input:
+in the earlier record build it passed with the lock (every fault case
+failed as it must, 04:01 to 04:11 UTC), and in this build's own checks
+(below).
+
+Earlier record build of release 1.4 (85ca858)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+The first record of release 1.4 was not one build of one commit, and its
+release runs were not run; the build above replaced it. It stays here as
+the record of the two faults it found.
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 85ca858
 rebuilt every level from RTL to GDS and ran the eight whole sign-off runs
@@ -72,11 +202,12 @@ the rest on the rebuilt top at commit 7411271), each exiting 0. An earlier
 run of ``own-targets-faults-1g`` in the same build, made by hand beside the
 last sign-off run, stopped at the short-period fault case although its log
 held the expected ``FLAT FAIL setup slack`` line; the same target in the
-record's own sequence passed. The cause was not traced.
+record's own sequence passed. The cause is given above (The short-period
+stop): the hand-run and the record's own sequence ran the same fault cases
+into one folder at the same time.
 
-The release runs (``signoff run --release`` on each configuration) have
-not run: the eight of them take about two hours, which the session did not
-leave after the rebuilds. Release 1.4 therefore has no commit yet.
+The release runs (``signoff run --release`` on each configuration) were
+not run in this build.
 
 Release 1.3
 -----------

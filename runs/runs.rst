@@ -73,8 +73,10 @@ handoff_timing.rst (shift-mode constraints that the open timer times, and the
 hand-off's slack against sign-off's).
 
 The idle rows of the 1 GHz grade (release 1.4) come from ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit 85ca858 with its 1 GHz
-levels rebuilt in the same build at commit 7411271. The two trial tops are
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 956d104, the release 1.4
+build; an earlier record build (a clone of 85ca858 with its 1 GHz levels
+rebuilt at commit 7411271) gave the same layouts and figures, and the 900
+MHz rows again. The two trial tops are
 sign-off's timing and clocks checks (``signoff run --only``) in the
 development build: one gate over each egress slot (clocks failed on a
 memory leaf at 74.9 ps against 60 ps at TT), and a gate for each cell

@@ -8,11 +8,11 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 ## Status
 
-Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is in progress. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
+Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is the commit that adds its record (its message begins "Release 1.4:"), and release 1.3 (commit 6b467e0) the one before it. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
 
-The release 1.4 record ran `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 85ca858 (runs/release.rst, Release 1.4). The four 900 MHz configurations gave SIGNOFF PASS and their own checks all passed, with `make frozen-layouts` finding the nine frozen files as in release 1.0.1. The 1 GHz levels were rebuilt twice in the same build after sign-off found faults in them: the ECO's inputs missed the slew limit and left three M4 spacing faults because the idle gating's placement put lane 1's spare cluster 90 um from the cone's first registers (e8c4ed8 puts each cluster halfway), and a table memory's clock leaf missed the clock slew limit at the top by 2 ps (7411271 drives each memory's leaf with the tree's largest buffer). All eight configurations then gave SIGNOFF PASS with `--record`, the 1 GHz ones on their rebuilt levels, and the figures are in [runs/signoff.csv](runs/signoff.csv). The project's own checks of the record build all passed: both grades' lists, the bursty benches on RTL and on the final 1 GHz netlists with their fault cases, flat timing (1 GHz: +74.5 ps setup at SS, +7.3 ps hold at FF), the scan flush of every chain, the targets, the hand-off read-back, the ECO targets and the power breakdown.
+Release 1.4 was built and signed off from one commit: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 956d104 rebuilt every level of both revisions of both grades and gave SIGNOFF PASS in all eight configurations, with the figures in [runs/signoff.csv](runs/signoff.csv), and the eight release runs (`signoff run --release`, each with its own `--out`) from that build passed (runs/release.rst, Release 1.4). Every own check of both grades in the same sequence passed: both grades' lists, the bursty benches on RTL and on the final 1 GHz netlists with their fault cases (the table gate's intent assertion now has one), flat timing (1 GHz: +74.5 ps setup at SS, +7.3 ps hold at FF), the scan flush of every chain, the targets, the hand-off read-back, the ECO targets and the power breakdown, with `make frozen-layouts` finding the nine 900 MHz files as in release 1.0.1. The build's 18 routed DEFs and GDS are the same as those of an earlier record build of release 1.4 (a clone of 85ca858 whose 1 GHz levels were rebuilt twice after sign-off found an ECO slew fault and a memory clock leaf 2 ps over its slew limit, fixed in e8c4ed8 and 7411271), and so are its sign-off figures.
 
-Every release 1.4 target of the 1 GHz grade is met in the record build (`make check-targets-1g`): an idle engine draws 0.77 mW of logic (at most 3.45 mW; release 1.3: 9.86 mW) and the idle block 7.76 mW (at most 25.0 mW; 50.0 mW), full load costs less than in release 1.3 (engine 17.23 mW against 18.22 mW, top's own 17.27 mW against 20.89 mW), sign-off's logic power fell to 3.19 mW an engine and 6.69 mW at the top, which also meets release 1.3's missed engine target of 10.96 mW (its pending row is gone), and `ctrl_clk` may arrive 25.4 ps late and 69.4 ps early (release 1.3: 2.0 ps late). The table's 1 GHz figures are those of the release 1.4 record build at commit 7411271; the 900 MHz ones are those of release 1.0.1, which the record gave again. Release 1.3 is commit 6b467e0, release 1.2 commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac. The release runs of release 1.4 (`signoff run --release`) have not run yet, so release 1.4 has no commit yet.
+Every release 1.4 target of the 1 GHz grade is met in the release 1.4 build (`make check-targets-1g`): an idle engine draws 0.77 mW of logic (at most 3.45 mW; release 1.3: 9.86 mW) and the idle block 7.76 mW (at most 25.0 mW; 50.0 mW), full load costs less than in release 1.3 (engine 17.23 mW against 18.22 mW, top's own 17.27 mW against 20.89 mW), sign-off's logic power fell to 3.19 mW an engine and 6.69 mW at the top, which also meets release 1.3's missed engine target of 10.96 mW (its pending row is gone), and `ctrl_clk` may arrive 25.4 ps late and 69.4 ps early (release 1.3: 2.0 ps late). The table's figures are those of the release 1.4 build, a clean clone of commit 956d104, whose 900 MHz figures are those of release 1.0.1 again. Release 1.4 is the commit whose message begins "Release 1.4:", release 1.3 commit 6b467e0, release 1.2 commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac.
 
 | target (requirements sheet; 1 GHz grade from the architecture notes) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | source |
 |---|---|---|---|---|---|
@@ -58,7 +58,7 @@ Open, or noticed and left alone:
 - In the 1 GHz ECO engine the old cone's last wires stay on their drivers as dead-ended stubs where they reach the held M5; sign-off's routing and DRC checks pass them. Routing the change on M2 and M3 alone, which would have held M4 and V3 too, left rule violations, so seven layers change.
 - The 1 GHz ECO's cut of a tie net's branch left a via stack with 3 nm of M3 on the release 1.3 base, under the minimum area, which sign-off's routing check failed; the ECO's final stage now lengthens such a shape on its track (one patch, 2 nm at each end) and checks the wiring again. The router of the ECO holds every other net, so it reports such a shape but does not mend it ([runs/power_1g.rst](runs/power_1g.rst)).
 - The ECO targets check accepts only the reserve's buffers and inverters outside the lane clusters, for hold; a later fix that takes other reserve cells needs it widened.
-- Release 1.4 has no release runs yet: the record's 1 GHz levels were rebuilt twice in the record build, and `signoff run --release` of the eight configurations is still to run, so release 1.4 has no commit. Release 1.3 (commit 6b467e0) is the last release.
+- Two runs of the own targets' fault cases in one build folder at once used to overwrite each other's logs, which once stopped a good run in the earlier record build; the target now holds its folder and refuses a second run (`make own-targets-busy-fault`). The other fault cases of the own checks write into fixed folders too and have no such lock, so the own checks are to be run one sequence at a time in a build.
 - The idle engine keeps its group and table pin registers loading every cycle (0.26 mW), and the idle top its table store's and ingress's registers (about 1.25 mW), because their enables would come from a port or from a register that the RTL does not have ([runs/idle_1g.rst](runs/idle_1g.rst)).
 - The equivalence jobs of the idle patch run with the checker's control rule off, so glitches on gated clocks are not judged there; sign-off's clock-gating checks time every new enable.
 - The scan flush is a simulation without delays. It shows that every chain is connected and in order, and the hold of the buffered shift paths rests on sign-off's shift-mode timing.
