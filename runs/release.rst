@@ -4,13 +4,13 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 is the commit that adds this record (its message begins
-"Release 1.4:"). Its RTL, scripts and constraints are those
+Release 1.4 is commit 27d8aec, which added this record. Its RTL, scripts and constraints are those
 of commit 956d104, from which one clean clone rebuilt both levels of both
 revisions of both grades, signed them off with ``--record``, ran every own
 check of both grades in the same sequence, and gave the eight release runs.
-The commits after it add ``make layouts-compare`` (4e1b71f), records and
-documents, which no layout or sign-off run reads.
+The commits after 956d104 add ``make layouts-compare`` (4e1b71f), records and
+documents, which no layout or sign-off run reads. CI (``make ci``, 29 steps) passed
+on a clean clone of 27d8aec in 955 s.
 
 Release 1.4 gates idle lanes in the 1 GHz grade and widens the window for
 ``ctrl_clk`` at 1 GHz (design review DR39 to DR44, run record idle_1g.rst).

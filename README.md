@@ -8,11 +8,11 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 ## Status
 
-Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is the commit that adds its record (its message begins "Release 1.4:"), and release 1.3 (commit 6b467e0) the one before it. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
+Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is commit 27d8aec, and release 1.3 (commit 6b467e0) the one before it. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
 
 Release 1.4 was built and signed off from one commit: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 956d104 rebuilt every level of both revisions of both grades and gave SIGNOFF PASS in all eight configurations, with the figures in [runs/signoff.csv](runs/signoff.csv), and the eight release runs (`signoff run --release`, each with its own `--out`) from that build passed (runs/release.rst, Release 1.4). Every own check of both grades in the same sequence passed: both grades' lists, the bursty benches on RTL and on the final 1 GHz netlists with their fault cases (the table gate's intent assertion now has one), flat timing (1 GHz: +74.5 ps setup at SS, +7.3 ps hold at FF), the scan flush of every chain, the targets, the hand-off read-back, the ECO targets and the power breakdown, with `make frozen-layouts` finding the nine 900 MHz files as in release 1.0.1. The build's 18 routed DEFs and GDS are the same as those of an earlier record build of release 1.4 (a clone of 85ca858 whose 1 GHz levels were rebuilt twice after sign-off found an ECO slew fault and a memory clock leaf 2 ps over its slew limit, fixed in e8c4ed8 and 7411271), and so are its sign-off figures.
 
-Every release 1.4 target of the 1 GHz grade is met in the release 1.4 build (`make check-targets-1g`): an idle engine draws 0.77 mW of logic (at most 3.45 mW; release 1.3: 9.86 mW) and the idle block 7.76 mW (at most 25.0 mW; 50.0 mW), full load costs less than in release 1.3 (engine 17.23 mW against 18.22 mW, top's own 17.27 mW against 20.89 mW), sign-off's logic power fell to 3.19 mW an engine and 6.69 mW at the top, which also meets release 1.3's missed engine target of 10.96 mW (its pending row is gone), and `ctrl_clk` may arrive 25.4 ps late and 69.4 ps early (release 1.3: 2.0 ps late). The table's figures are those of the release 1.4 build, a clean clone of commit 956d104, whose 900 MHz figures are those of release 1.0.1 again. Release 1.4 is the commit whose message begins "Release 1.4:", release 1.3 commit 6b467e0, release 1.2 commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac.
+Every release 1.4 target of the 1 GHz grade is met in the release 1.4 build (`make check-targets-1g`): an idle engine draws 0.77 mW of logic (at most 3.45 mW; release 1.3: 9.86 mW) and the idle block 7.76 mW (at most 25.0 mW; 50.0 mW), full load costs less than in release 1.3 (engine 17.23 mW against 18.22 mW, top's own 17.27 mW against 20.89 mW), sign-off's logic power fell to 3.19 mW an engine and 6.69 mW at the top, which also meets release 1.3's missed engine target of 10.96 mW (its pending row is gone), and `ctrl_clk` may arrive 25.4 ps late and 69.4 ps early (release 1.3: 2.0 ps late). The table's figures are those of the release 1.4 build, a clean clone of commit 956d104, whose 900 MHz figures are those of release 1.0.1 again. Release 1.4 is commit 27d8aec, release 1.3 commit 6b467e0, release 1.2 commit 9df38f2, release 1.1 commit 8e4b2e3 and release 1.0.1 commit 3165dac.
 
 | target (requirements sheet; 1 GHz grade from the architecture notes) | 900 MHz base | 900 MHz ECO | 1 GHz base | 1 GHz ECO | source |
 |---|---|---|---|---|---|
@@ -67,7 +67,7 @@ Open, or noticed and left alone:
 
 The project needs the machine's sign-off command `signoff`, Verilator, OpenROAD with `sta`, KLayout, and the synthesis, layout, simulation and equivalence tools named in tools/README.rst, with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is never committed.
 
-The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, the check of the 1 GHz spare mix against its mapped cone with its fault case, the loop proof of the 1 GHz patched copy, its equivalence with release 1.3's RTL at all but the named gate enables, the bursty side-by-side bench with its three fault cases, and the fault case of the lock that keeps two runs of the own targets' fault cases out of one folder. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of e8c4ed8 it passed its 27 steps in 21 minutes beside the release 1.4 record run.
+The test command is `make ci`. It runs the reference-model check and its fault case, sign-off's lock, design, bench, mutant and coverage checks, engine synthesis through placement and global route, the own floorplan and placement checks with their fault cases, equivalence of the placed engine with the RTL, the early sign-off of both levels, the four-state reset check, the random-start runs with the group-tag check, the scan flush of the placed engine, the loop proof and the ECO model check, with their fault cases, the own placement checks and early sign-off of the placed 1 GHz engine, the check of the 1 GHz spare mix against its mapped cone with its fault case, the loop proof of the 1 GHz patched copy, its equivalence with release 1.3's RTL at all but the named gate enables, the bursty side-by-side bench with its three fault cases, and the fault case of the lock that keeps two runs of the own targets' fault cases out of one folder. It took 19 minutes on a clean clone of 924d0fb, beside a sign-off run, before the spare-mix check and its fault case joined it. On a clean clone of e8c4ed8 it passed its 27 steps in 21 minutes beside the release 1.4 record run. On a clean clone of 27d8aec, release 1.4, it passed its 29 steps in 16 minutes (955 s), with nothing else running.
 
 | command | what it does |
 |---|---|
