@@ -17,6 +17,8 @@ include power.mk
 include power_reading.mk
 include idle_proof.mk
 include idle_bench.mk
+include tools/lint.mk
+include derivative.mk
 
 .PHONY: all ci model-check bench function early-engine early-demapper folder-lock-fault
 
@@ -81,7 +83,8 @@ function:
 # what CI runs on every landing
 CI_STEPS := tools-present model-check model-check-fault model-check-eco model-check-eco-fault function place-engine groute-engine check-engine equiv-engine early-engine early-demapper reset-xcheck random-start scan-shift-engine own-sim-faults loop-proof loop-proof-fault \
 	check-engine-1g early-engine-1g spare-mix-check-1g spare-mix-fault-1g loop-proof-1g equiv-idle-1g \
-	idle-bench idle-bench-fault idle-intent-fault idle-table-intent-fault folder-lock-fault
+	idle-bench idle-bench-fault idle-intent-fault idle-table-intent-fault folder-lock-fault \
+	sources-8ch-check sources-8ch-fault lint-8ch lint-8ch-fault bench-8ch engine-1g place-demapper-8ch
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -110,9 +113,10 @@ model-check-fault:
 	grep -qE "record LLRs|saturated fields" build/model/fault/run.log
 	@echo "model check failed on the narrow record, as it must"
 
-# every level of both revisions of both grades from a clean checkout to GDS,
-# then the whole sign-off runs, each engine before its top since the top's
-# levels check reads the engine's verdict, and the project's own checks.
+# every level of both revisions of both grades and the eight-channel
+# derivative's tops from a clean checkout to GDS, then the whole sign-off
+# runs, each engine before its tops since a top's levels check reads the
+# engine's verdict, and the project's own checks.
 # SIGNOFF_FLAGS takes --record (and --release for a release run).
 # The sign-off runs keep going past a failed run and leave their verdict in
 # SIGNOFF_STATUS, and only the own checks' line names $(MAKE), so that
@@ -120,7 +124,10 @@ model-check-fault:
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff.status
 LAYOUTS := engine gds-demapper eco-engine eco-demapper
-SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco
+# the eight-channel derivative's tops, laid out around the 1 GHz engines of this build
+LAYOUTS_8CH := gds-demapper-8ch eco-demapper-8ch
+SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco \
+	demapper_8ch demapper_8ch_eco
 OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
 	scan-flush scan-flush-fault reset-xcheck random-start own-sim-faults loop-proof loop-proof-fault loop-paths \
 	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown \
@@ -132,16 +139,20 @@ OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine 
 	idle-bench-netlist own-targets-busy-fault
 # the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL
 IDLE_BENCHES := idle-bench idle-bench-long idle-bench-fault idle-intent-fault idle-table-intent-fault
+# checks of the eight-channel derivative
+OWN_CHECKS_8CH := sources-8ch-check sources-8ch-fault lint-8ch lint-8ch-fault flat-timing-8ch check-targets-8ch \
+	own-targets-faults-8ch scan-flush-8ch scan-flush-fault-8ch handoff-8ch handoff-check-8ch eco-targets-8ch \
+	eco-targets-fault-8ch power-reading-8ch
 
 .PHONY: signoff
-signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g)
+signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g) $(LAYOUTS_8CH)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		jobs=12; \
 		signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_1G:%=%-1g) $(IDLE_BENCHES)
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_1G:%=%-1g) $(IDLE_BENCHES) $(OWN_CHECKS_8CH)
 	@test "$$(cat $(SIGNOFF_STATUS))" = 0 || { echo "signoff: a sign-off run failed"; exit 1; }
 
 # The 900 MHz revisions are frozen at release 1.0.1, so their routed DEFs and

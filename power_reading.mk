@@ -19,6 +19,21 @@ reading_suffix_900m :=
 reading_period_1g := 1.0
 reading_period_900m := 1.111
 
+# The eight-channel derivative (8ch) reads its own top around the 1 GHz
+# engine, with the 1 GHz constraints and its own bench copy, and only its top
+# has a sign-off run to agree with.
+reading_root_8ch := $(READING_BUILD)/8ch
+reading_suffix_8ch := _8ch
+reading_period_8ch := 1.0
+reading_engine_root_1g := $(reading_root_1g)
+reading_engine_root_900m := $(reading_root_900m)
+reading_engine_root_8ch := $(READING_BUILD)/1g
+reading_sdc_suffix_1g := _1g
+reading_sdc_suffix_900m :=
+reading_sdc_suffix_8ch := _1g
+reading_lanes_8ch := +lanes=6
+reading_tb_8ch := model/demapper_model_pkg.sv build/8ch/src/base/tb/demapper_tb.sv
+
 # stimulus: run, top, arguments, first picosecond of the window
 # The workload run is read whole, as sign-off reads it. The own bench loads its
 # table in the first 8,000 cycles, and shifts 3,000 cycles to fill every chain
@@ -30,11 +45,11 @@ reading_top_stream := power_bench
 reading_top_half := power_bench
 reading_top_idle := power_bench
 reading_top_shift := power_bench
-reading_bench_workload := $(READING_BENCH_TB)
-reading_bench_stream := $(READING_BENCH_OWN)
-reading_bench_half := $(READING_BENCH_OWN)
-reading_bench_idle := $(READING_BENCH_OWN)
-reading_bench_shift := $(READING_BENCH_OWN)
+reading_bench_workload = $(or $(reading_tb_$(1)),$(READING_BENCH_TB))
+reading_bench_stream = $(READING_BENCH_OWN)
+reading_bench_half = $(READING_BENCH_OWN)
+reading_bench_idle = $(READING_BENCH_OWN)
+reading_bench_shift = $(READING_BENCH_OWN)
 reading_arguments_workload = +test=workload +period_ns=$(1)
 reading_arguments_stream = +load=stream +period_ns=$(1)
 reading_arguments_half = +load=half +period_ns=$(1)
@@ -60,13 +75,13 @@ reading_clock_period = $(if $(filter shift,$(2)),10,$(reading_period_$(1)))
 # level files: netlist, DEF, SPEF, SAIF scope, timer options
 reading_scope_engine = $(reading_top_$(1))/dut/u_engine_0
 reading_scope_demapper = $(reading_top_$(1))/dut
-reading_netlist_engine = $(reading_root_$(1))/engine/final/engine.v
+reading_netlist_engine = $(reading_engine_root_$(1))/engine/final/engine.v
 reading_netlist_demapper = $(reading_root_$(1))/demapper/7_route.v
-reading_def_engine = $(reading_root_$(1))/engine/final/engine.def
+reading_def_engine = $(reading_engine_root_$(1))/engine/final/engine.def
 reading_def_demapper = $(reading_root_$(1))/demapper/final/demapper.def
-reading_spef_engine = $(reading_root_$(1))/engine/final/engine.spef
+reading_spef_engine = $(reading_engine_root_$(1))/engine/final/engine.spef
 reading_spef_demapper = $(READING_DIR)/$(1)/demapper.spef
-reading_views = $(reading_root_$(1))/engine/views
+reading_views = $(reading_engine_root_$(1))/engine/views
 reading_extra_engine =
 reading_models_engine =
 reading_cone_engine =
@@ -84,7 +99,7 @@ $(READING_DIR)/models/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/power_readin
 
 # $(call reading_timer,GRADE,LEVEL,SAIF,CORNER,MODE,RESULT,LOG,SPEF,LOAD,INSTANCE_TABLE)
 reading_timer = PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$(call reading_def_$(2),$(1)) \
-	POWER_SPEF=$(if $(8),$(8),$(call reading_spef_$(2),$(1))) POWER_SDC=constraints/$(2)$(reading_suffix_$(1)).sdc \
+	POWER_SPEF=$(if $(8),$(8),$(call reading_spef_$(2),$(1))) POWER_SDC=constraints/$(2)$(reading_sdc_suffix_$(1)).sdc \
 	POWER_MODE=$(5) POWER_CORNER=$(4) POWER_SAIF=$(3) POWER_SCOPE=$(call reading_scope_$(2),$(9)) POWER_RESULT=$(6) \
 	POWER_MACRO_LIBS="$(READING_MACRO_LIBS)" $(if $(10),POWER_INSTANCES=$(10)) $(call reading_extra_$(2),$(1),$(4)) openroad -no_splash -no_init -threads 1 -exit scripts/power_reading.tcl > $(7) 2>&1
 
@@ -115,14 +130,14 @@ endef
 # one simulation of every netlist of the grade gives the activity of both levels
 define reading_load
 $(READING_DIR)/$(1)/$(2)/activity.saif: $(call reading_netlist_engine,$(1)) $(call reading_netlist_demapper,$(1)) \
-		$(reading_bench_$(2)) $(FLUSH_MODELS)
+		$(call reading_bench_$(2),$(1)) $(FLUSH_MODELS)
 	@mkdir -p $$(@D)
 	python3 scripts/power_reading.py files --models $(FLUSH_MODELS) \
 		--netlist $(call reading_netlist_demapper,$(1)) --netlist $(call reading_netlist_engine,$(1)) \
-		--bench $(reading_bench_$(2)) --out $$(@D)
+		--bench $(call reading_bench_$(2),$(1)) --out $$(@D)
 	start=$$$$(date +%s); \
 	timeout 3600 $$(call simulate_activity,$$(@D)/files.f,$(reading_top_$(2)),$(READING_SEED),$$@.new,$(reading_top_$(2)).dut,$(call reading_from_$(2),$(reading_period_$(1))),demapper engine) \
-		$(call reading_arguments_$(2),$(reading_period_$(1))) > $$(@D)/simulation.log 2>&1; \
+		$(call reading_arguments_$(2),$(reading_period_$(1))) $(if $(filter-out workload,$(2)),$(reading_lanes_$(1))) > $$(@D)/simulation.log 2>&1; \
 	status=$$$$?; echo "power simulation: $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" >> $$(@D)/simulation.log; \
 	test $$$$status = 0 || { grep -E "FAIL|rror" $$(@D)/simulation.log | head -5; exit 1; }
 	@$(call reading_pass_$(2),$$(@D)/simulation.log) || { grep -E "FAIL|rror" $$(@D)/simulation.log | head -5; exit 1; }
@@ -169,11 +184,11 @@ $(READING_DIR)/$(1)/$(2).locate.txt: $(READING_DIR)/$(1)/workload/$(2).typical.t
 		--accesses $(READING_DIR)/$(1)/workload/$(2).sram.tsv --out $$@
 endef
 
-$(foreach grade,$(READING_GRADES),$(eval $(call reading_grade,$(grade))))
-$(foreach grade,$(READING_GRADES),$(foreach load,$(READING_LOADS),$(eval $(call reading_load,$(grade),$(load)))))
-$(foreach grade,$(READING_GRADES),$(foreach load,$(READING_LOADS),$(foreach level,$(READING_LEVELS),\
+$(foreach grade,$(READING_GRADES) 8ch,$(eval $(call reading_grade,$(grade))))
+$(foreach grade,$(READING_GRADES) 8ch,$(foreach load,$(READING_LOADS),$(eval $(call reading_load,$(grade),$(load)))))
+$(foreach grade,$(READING_GRADES) 8ch,$(foreach load,$(READING_LOADS),$(foreach level,$(READING_LEVELS),\
 	$(eval $(call reading_level,$(grade),$(load),$(level))))))
-$(foreach grade,$(READING_GRADES),$(foreach level,$(READING_LEVELS),$(eval $(call reading_leakage,$(grade),$(level)))))
+$(foreach grade,$(READING_GRADES) 8ch,$(foreach level,$(READING_LEVELS),$(eval $(call reading_leakage,$(grade),$(level)))))
 
 READING_RESULTS := $(foreach grade,$(READING_GRADES),$(foreach load,$(READING_LOADS),$(foreach level,$(READING_LEVELS),\
 	$(READING_DIR)/$(grade)/$(load)/$(level).json)))
@@ -185,6 +200,18 @@ $(READING_DIR)/power.rst: $(READING_RESULTS) $(READING_AGREEMENTS)
 			$(level)$(reading_suffix_$(grade))=$(READING_BUILD)/signoff/$(level)$(reading_suffix_$(grade))/report.json))
 
 power-reading: $(READING_DIR)/power.rst
+
+# the derivative's reading: both levels in each load, and its top against
+# sign-off's run of demapper_8ch
+READING_RESULTS_8CH := $(foreach load,$(READING_LOADS),$(foreach level,$(READING_LEVELS),$(READING_DIR)/8ch/$(load)/$(level).json))
+
+$(READING_DIR)/power_8ch.rst: $(READING_RESULTS_8CH) $(READING_DIR)/8ch/demapper.agreement
+	python3 scripts/power_reading.py table --readings $(READING_RESULTS_8CH) --agreement $(READING_DIR)/8ch/demapper.agreement \
+		--out $@ --report demapper_8ch=$(READING_BUILD)/signoff/demapper_8ch/report.json
+
+.PHONY: power-reading-8ch
+power-reading-8ch: $(READING_DIR)/power_8ch.rst
+	cat $<
 
 # Agreement in sign between an earlier build (READING_BEFORE_BUILD, read into
 # READING_BEFORE_DIR by this file's rules) and this one, at each 1 GHz level.

@@ -17,7 +17,9 @@ Case DR38 was found after that reading, in the run record of the power levers.
 Cases DR39 to DR44 were found on a reading of the plan for idle clock gating at 1 GHz, the RTL, the design descriptions and the release 1.3 records.
 That reading found these to hold: the targets' arithmetic, the first cell of a group (the holding register runs on the free clock a cycle before the take), the forward metric left frozen at idle (only cell 0 stores it, and no output reads that value), the register files' enables (valid registers), the clock-gating check with every enable from a register, and the ``ctrl_clk`` window, which hold limits.
 It left two questions to the runs: whether sign-off's proof that a gate-enable mutant changes no output is decided, and whether the enables fit the engine's area.
-Bench runs are named by their ``+test`` plusarg, and run records that do not exist yet are marked as planned.
+Cases DR45 to DR47 were found on a reading of the plan for the eight-channel derivative, the top's dispatch and egress RTL, the locked testbench and model, the sign-off configurations and design files, the 1 GHz top's floorplan script and the ECO make rules.
+That reading found these to hold: the outline (432.97 by 140.99 um, 61,044 um2, under the 62,000 um2 limit), the egress pins at about 0.5 um in the middle third of the south edge, the throughput goal, which reads the testbench's lane total, the egress packer and group-last FIFO, which do not depend on the lane count, the limits, which differ from the 1 GHz top's in die area alone, the port budgets, and scan with the engines' chains on ports 0 to 3 and the top's on ports 4 to 11.
+Bench runs are named by their ``+test`` plusarg, and runs and run records that do not exist yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +250,18 @@ Bench runs are named by their ``+test`` plusarg, and run records that do not exi
      - medium
      - New gating goes through the ``clock_gate`` wrapper only.
      - ``make equiv-idle-1g``: the patched copy against ``rtl/`` with registers matched, differing only at the named gate enables
+   * - DR45
+     - The dispatch took its lanes per engine as the lane total over four and held eight group registers. At six lanes that is one lane per engine, and lanes 4 and 5 select group registers 8 and 11, which do not exist, so the fifth group of every stream reaches lane 4 as X or as a stale group. The plan's list of what follows the lane count left out the distribution.
+     - high
+     - The derivative patch gives ``dispatch`` a parameter ``ENGINES`` (2 in the derivative, 4 by default), lanes per engine of ``LANES_TOTAL / ENGINES`` and ``2 * ENGINES`` group registers. It edits ``demapper`` and ``dispatch`` in the derivative's copies alone, and the package and every engine file stay equal to the 1 GHz copies.
+     - ``make lint-8ch``, with a constant index out of range as an error, and ``make lint-8ch-fault`` (the four-engine rule fails at index 11 outside ``[0:7]``); ``make sources-8ch-check`` and ``make sources-8ch-fault``; sign-off's bench on the derivative's RTL, whose ``test=workload`` and other runs reach all six lanes; ``make layouts-compare`` on the released levels (planned)
+   * - DR46
+     - The plan built the derivative around ``engine_1g_eco`` alone, so it would ship the scaling before the drive maker's qualification and leave the base revision out of the hand-off. It was also checked against the locked model, which does not scale. For a high-bit LLR of 6 the model gives 6 and the RTL 5, and every unclipped high-bit LLR from 3 to 8 or from -8 to -2 differs.
+     - high
+     - Two configurations, as ``demapper_1g_eco`` is to ``demapper_1g``. ``demapper_8ch`` holds ``engine_1g`` and is checked against the locked model, and ``demapper_8ch_eco`` is the same top layout with ``engine_1g_eco``, checked against the model with the ECO patch. The release has ten configurations.
+     - whole sign-off of ``demapper_8ch`` and ``demapper_8ch_eco`` (planned); the ECO targets check that the top is unchanged (planned); sign-off's bench of each revision against its own model (``demapper_8ch`` on RTL: pass)
+   * - DR47
+     - The derivative brings a new draw of mutants (new dispatch and top text, six lanes), and the 1 GHz top caught 26 of 30, exactly at the bar. The plan let the bench copy change only the lane total and allowed a check that cannot apply to six lanes to stand as a listed miss. A pending row gives SIGNOFF OPEN and a release run accepts nothing open, so one survivor or one listed miss would have made the release unreachable, with no way to add the better test.
+     - medium
+     - Sign-off's function checks run on the derivative's sources before any layout. A survivor gets a better test in the bench patch, which may add checks but never removes or loosens one and gives the reason for each line that it changes beyond the lane total. A miss left after three well-founded attempts leaves the derivative not signed off, and the README says so.
+     - ``make function-8ch`` and ``make function-8ch-eco`` (lock, design, bench, mutants, coverage) before any layout, with the mutant table summarised in runs/derivative_8ch.rst (planned)

@@ -133,6 +133,9 @@ Top ports
 
 The AXI4-Lite port has no ``awprot`` or ``arprot``.
 
+The eight-channel derivative (``demapper_8ch`` and ``demapper_8ch_eco``) has every port of this table with the same width.
+Its two engines keep scan ports 0 to 3 (chain ``k`` of engine ``e`` is still chain ``2e + k``), chains 4 to 10 are the top's ``clk`` domain, and chain 11 is its ``ctrl_clk`` domain.
+
 Ingress stream
 ==============
 

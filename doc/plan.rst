@@ -987,3 +987,142 @@ For this revision alone the ECO targets are:
 - every pin of a used spare connected, and every unused spare still tied.
 
 ``make eco-targets-1g`` checks them, and the 900 MHz ECO revision keeps its own targets above.
+
+Eight-channel derivative
+========================
+
+A controller with eight flash channels needs half the block's throughput for its soft-read retries.
+Its block is a derivative of the 1 GHz grade with two ``engine`` partitions of three lanes each and a top of its own.
+The partitions are the routed 1 GHz engines of release 1.4, used as hard blocks: ``engine_1g`` in the base and ``engine_1g_eco`` in the ECO revision, with the GDS, abstract, timing views and netlist that the 1 GHz grade builds.
+No engine file is built again for the derivative.
+Only the top is designed and laid out, at 1 GHz with the constraints of the 1 GHz top (``constraints/demapper_1g.sdc``).
+The sixteen-channel block, its four partitions and its eight configurations do not change.
+
+=================  ============  ==================  ====================  ===========
+level              module        instances           sign-off name         layers
+=================  ============  ==================  ====================  ===========
+top, base          ``demapper``  one                 ``demapper_8ch``      M1 to M7
+top, ECO revision  ``demapper``  one                 ``demapper_8ch_eco``  M1 to M7
+partition          ``engine``    ``u_engine_0``,     ``engine_1g``,        M1 to M5
+                                 ``u_engine_1``      ``engine_1g_eco``
+=================  ============  ==================  ====================  ===========
+
+The ECO revision is the base's top layout with ``engine_1g_eco`` in place of ``engine_1g``, as ``demapper_1g_eco`` is to ``demapper_1g``.
+The two engines have the same pins and abstract, so the top is laid out once.
+Both configurations read ``signoff/demapper_8ch.limits.toml``, which holds the limits of the 1 GHz top with a die area of at most 62,000 um2.
+
+Lanes and throughput
+--------------------
+
+The derivative has six lanes.
+Group ``g`` goes to lane ``g mod 6``, and lane ``l`` is in partition ``l div 3``, which follows from the dispatch's round-robin lane pointer with the lane total set to six.
+Lanes of the same parity within one engine share one group register, so the dispatch holds four.
+Each lane still runs at one cell a cycle, so six lanes give 27 LLRs a cycle at 4.5 bits.
+The sustained 4.5-bit workload must reach at least 4.41 LLRs per lane-cycle, as in the sixteen-channel block.
+A first run of sign-off's bench on the base RTL measured 27.03 LLRs a cycle (4.506 per lane-cycle).
+
+Sources
+-------
+
+``make sources-8ch`` builds two copies of the sources under ``build/8ch/src`` and applies the patches below to each, in that order and without fuzz.
+The first patches make the 1 GHz copies, and the derivative's two patches come last.
+
+========  ===========================================================================================
+copy      patches
+========  ===========================================================================================
+``base``  ``idle/*.patch``, ``derivative/eight_channel.patch``, ``derivative/bench.patch``
+``eco``   ``idle/*.patch``, ``eco/*.patch``, ``derivative/eight_channel.patch``, ``derivative/bench.patch``
+========  ===========================================================================================
+
+The derivative patch changes only top units.
+In ``demapper`` the engine count ``ENGINES`` is 2, the lane total is ``ENGINES * LANES``, ``u_engine_2`` and ``u_engine_3`` are removed and ``scan_out[11:4]`` is tied off for scan insertion to stitch.
+``dispatch`` gains the parameter ``ENGINES``, whose default of 4 leaves the sixteen-channel top as it is, derives its lanes per engine as ``LANES_TOTAL / ENGINES`` and holds ``2 * ENGINES`` group registers.
+The egress, the table broadcast and the reset and stall distribution follow the lane total and the remaining engine instances without any change to their text.
+
+The package and every engine file stay equal to the 1 GHz copies, so that sign-off finds the released engine's RTL in the top's design.
+``make sources-8ch-check`` compares both copies with the 1 GHz copies and fails on any difference outside ``demapper`` and ``dispatch``, and ``make sources-8ch-fault`` shows it failing on an edited engine file and on an edited top unit outside that list.
+``make lint-8ch`` elaborates both revisions with a constant index outside its vector or array as an error.
+Its fault case ``make lint-8ch-fault`` puts back the four-engine rule for the lanes per engine, which gives one lane per engine and selects group registers 8 and 11 for lanes 4 and 5, and must fail at index 11 outside ``[0:7]``.
+
+Synthesis gave the derivative's top 22,391 cells, 6,252 of them registers, against 28,969 cells for the 1 GHz top of release 1.4.
+
+Function
+--------
+
+The function is that of the 1 GHz grade in each revision.
+Each configuration holds its own engine and is checked against its own reference model.
+
+========================  ===================  ==============================
+configuration             engine               reference model
+========================  ===================  ==============================
+``demapper_8ch``          ``engine_1g``        locked model
+``demapper_8ch_eco``      ``engine_1g_eco``    model with the ECO patch
+========================  ===================  ==============================
+
+The lane total is the testbench's only figure that names the lane count, so the derivative's testbench is the locked testbench with that figure set to six, made by ``derivative/bench.patch`` at build time.
+Every test, seed and check is kept, so the throughput goal and the functional checks apply to six lanes.
+The bench patch may add checks but never removes or loosens one, and each line that it changes beyond the lane total is listed with its reason in the patch's own description.
+It changes no other line at present.
+
+Sign-off's function checks (lock, design, bench, mutants and coverage) run on the derivative's sources before any layout, because its draw of mutants is new (``make function-8ch`` and ``make function-8ch-eco``).
+A surviving mutant gets a better test in the bench patch, and the design is not changed to remove one.
+
+Ports and scan
+--------------
+
+The derivative keeps every port, width and port budget of the 1 GHz top, scan ports included, so the neighbours and the chip's test see the same block at half the rate.
+The engines' chains stay on scan ports 0 to 3, and the top's own flops are balanced again over ports 4 to 11.
+
+========  =========================================================
+ports     chains
+========  =========================================================
+0 and 1   ``u_engine_0``
+2 and 3   ``u_engine_1``
+4 to 10   the top's ``clk`` flops, seven chains
+11        the top's ``ctrl_clk`` flops
+========  =========================================================
+
+Floorplan
+---------
+
+The derivative sits between the same neighbours, the flash channel fabric to the north and the LDPC cluster to the south, so its long edges run east to west.
+The engine fixes the strip's height, and what stands in one row fixes its length: the west-edge strip, ``u_engine_0``, the centre region with the six 256x128 macros, and ``u_engine_1``.
+The engines stand on either side of the centre with their pins facing it, and ``u_engine_1`` is mirrored about the vertical axis, as in the inner pair of the sixteen-channel top.
+
+===============================  ======================================
+item                             size
+===============================  ======================================
+engine, as released              128.52 x 137.70 um
+margins                          2 x 1.08 = 2.16 um
+west-edge strip                  8.64 um
+two partitions                   2 x 128.52 = 257.04 um
+centre region                    6 x 16.72 + 4 x 16.2 = 165.12 um
+die width, 8,018 sites           432.97 um
+die height, as released          140.99 um
+die area                         61,046 um2 (3.07:1)
+die area limit                   62,000 um2
+===============================  ======================================
+
+The limit is two engine limits of 18,000 um2 and 26,000 um2 for the centre, the west-edge strip and the rings.
+
+The memories stand in the centre as in the sixteen-channel top, in three back-to-back pairs, but 16.2 um further south: their south edge is 15.66 um above the core's, against 31.86 um there.
+The egress of six lanes holds half the slot registers, so it needs about half the south band.
+Every engine pin lies between 51 and 115 um above the south edge, and across the memories, which block M1 to M4, only M6 runs east to west.
+Standing lower, the memories leave the band above them, where every horizontal layer is free, to the engines' upper pins.
+With the released south band, global routing of the first placement ended with six gcell edges one track over the reserved capacity, and with the lower memories it ends with none (runs/derivative_8ch.rst).
+
+Ingress pins sit in the middle third of the north edge and egress pins in the middle third of the south edge, and control, clocks, resets and scan enter on the west edge.
+The middle third (144.3 to 288.6 um) lies inside the centre region (138.2 to 303.4 um), so the pin regions are the middle thirds and not the centre's span.
+The 291 egress pins then stand at about 0.5 um.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at the height of the clock trunk, which runs on M6 across ``u_engine_0`` to a repeater at the west edge of the centre and on to the root buffer at the middle of the strip.
+Every sink of ``clk``, both engine pins included, hangs on the tree below the root, and ``ctrl_clk`` gets delay buffers at its port until its mean arrival at the slow corner is within 15 ps of that of ``clk``, as in the sixteen-channel top.
+The ECO revision has the base's top layout, so its clock tree is the base's.
+
+Hand-off
+--------
+
+The derivative ships another cell named ``demapper``, so its hand-off folders and view headers must name the derivative and its revision (``demapper_8ch``, ``demapper_8ch_eco``), as those of the 1 GHz grade name the grade.

@@ -6,6 +6,21 @@ endif
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff$(GRADE_SUFFIX)
 ECO_BUILD ?= $(FLOW_BUILD)/eco
 
+# The eight-channel derivative hands off its own top beside the 1 GHz engines,
+# so the layouts and the names in the views can be given for each revision
+# and level. A name other than the grade's is the library and first line of
+# that level's views.
+HANDOFF_ECO_ENGINE ?= $(ECO_BUILD)/engine
+HANDOFF_TOP_base ?= $(DEMAPPER_DIR)/final
+HANDOFF_TOP_eco ?= $(ECO_BUILD)/demapper/final
+HANDOFF_NAME_engine_base ?= $(GRADE)
+HANDOFF_NAME_engine_eco ?= $(GRADE)
+HANDOFF_NAME_demapper_base ?= $(GRADE)
+HANDOFF_NAME_demapper_eco ?= $(GRADE)
+HANDOFF_SDC_demapper ?= constraints/demapper$(GRADE_SUFFIX).sdc
+HANDOFF_SDC_engine ?= constraints/engine$(GRADE_SUFFIX).sdc
+HANDOFF_CHECK_GRADE ?= $(GRADE)
+
 # make handoff HANDOFF_REVISIONS=base while the ECO layouts have no rules yet
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_CORNERS := slow typical fast
@@ -38,9 +53,10 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(4)
 # timing models and SPEF, each corner in a session of its own
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef: $(4) \
 		$(if $(filter demapper,$(2)),$(call handoff_engine,$(1),%)) \
-		flow/handoff_layout.tcl flow/handoff_views.tcl constraints/$(2)$(GRADE_SUFFIX).sdc $$(LAYOUT_COMMON)
+		flow/handoff_layout.tcl flow/handoff_views.tcl $(HANDOFF_SDC_$(2)) $$(LAYOUT_COMMON)
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/work
-	NO_DRIVING_CELL=1 MODE=func SIGNOFF_ROLE=$$* HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) HANDOFF_GRADE=$(GRADE) \
+	NO_DRIVING_CELL=1 MODE=func SIGNOFF_ROLE=$$* HANDOFF_LEVEL=$(2) HANDOFF_LAYOUT=$(3) HANDOFF_GRADE=$(HANDOFF_NAME_$(2)_$(1)) \
+		HANDOFF_SDC=$(HANDOFF_SDC_$(2)) \
 		ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_views.tcl,$$(@D),$(3),$(HANDOFF_DIR)/$(1)/work/$(2)_views_$$*.log)
 
@@ -50,14 +66,16 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_DIR
 # constraints of each mode and corner, written as plain SDC
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef) \
 		$(if $(filter demapper,$(2)),$(call handoff_engine,$(1),$(HANDOFF_CORNERS))) \
-		flow/handoff_layout.tcl flow/handoff_sdc.tcl constraints/$(2)$(GRADE_SUFFIX).sdc $$(LAYOUT_COMMON)
-	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(GRADE) \
+		flow/handoff_layout.tcl flow/handoff_sdc.tcl $(HANDOFF_SDC_$(2)) $$(LAYOUT_COMMON)
+	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(HANDOFF_NAME_$(2)_$(1)) \
+		HANDOFF_SDC=$(HANDOFF_SDC_$(2)) \
 		HANDOFF_LAYOUT=$(3) HANDOFF_WORK=$(HANDOFF_DIR)/$(1)/work ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_sdc.tcl,$$(@D),$(3),$(HANDOFF_DIR)/$(1)/work/$(2)_sdc_$$*.log)
 
 # read-back
 $(HANDOFF_DIR)/$(1)/work/$(2)_plain_%.log: $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc
-	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(GRADE) \
+	MODE=$$(firstword $$(subst _, ,$$*)) SIGNOFF_ROLE=$$(lastword $$(subst _, ,$$*)) HANDOFF_LEVEL=$(2) HANDOFF_GRADE=$(HANDOFF_NAME_$(2)_$(1)) \
+		HANDOFF_SDC=$(HANDOFF_SDC_$(2)) \
 		HANDOFF_LAYOUT=$(3) HANDOFF_PLAIN=$$< ENGINE_VIEWS=$(HANDOFF_DIR)/$(1)/engine \
 		$$(call lay_out,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$(1)/$(2),$(3),$$@.new)
 	@mv $$@.new $$@
@@ -66,6 +84,8 @@ $(HANDOFF_DIR)/$(1)/work/$(2)_gds.txt: $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 	@mkdir -p $$(@D)
 	$$(call handoff_outline,$$<) > $$@.new
 	@mv $$@.new $$@
+
+$(HANDOFF_DIR)/$(1)/work/check_$(2)_%.log: HANDOFF_CHECK_GRADE = $(HANDOFF_NAME_$(2)_$(1))
 
 $(HANDOFF_DIR)/$(1)/work/check_$(2)_abstract.log: $(HANDOFF_DIR)/$(1)/$(2)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
 		$(if $(filter demapper,$(2)),$(call handoff_engine,$(1),slow)) \
@@ -111,7 +131,7 @@ endef
 
 # The read-back runs in fresh sessions of the open tools, with none of the
 # flow's variables in their environment but the grade.
-handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS CHECK_GRADE=$(GRADE) timeout $(HANDOFF_CHECK_TIMEOUT)
+handoff_fresh = env -u MODE -u NO_DRIVING_CELL -u SIGNOFF_ROLE -u FLOW_CORNERS CHECK_GRADE=$(HANDOFF_CHECK_GRADE) timeout $(HANDOFF_CHECK_TIMEOUT)
 handoff_checker = $(handoff_fresh) sta -no_splash -exit flow/handoff_check.tcl
 handoff_comparer = $(handoff_fresh) sta -no_splash -exit flow/handoff_compare.tcl
 
@@ -122,13 +142,13 @@ handoff_outline = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.La
 
 # base revision
 $(eval $(call handoff_level,base,engine,$(ENGINE_DIR)/final/engine.odb,$(ENGINE_DIR)/final/engine.gds $(ENGINE_DIR)/final/engine.odb))
-$(eval $(call handoff_level,base,demapper,$(DEMAPPER_DIR)/final/demapper.def,$(DEMAPPER_DIR)/final/demapper.gds))
+$(eval $(call handoff_level,base,demapper,$(HANDOFF_TOP_base)/demapper.def,$(HANDOFF_TOP_base)/demapper.gds))
 $(eval $(call handoff_revision,base))
 
 # ECO revision
 # The ECO top is the base top's routed DEF with the ECO engine's GDS and views.
-$(eval $(call handoff_level,eco,engine,$(ECO_BUILD)/engine/final/engine.odb,$(ECO_BUILD)/engine/final/engine.gds $(ECO_BUILD)/engine/final/engine.odb))
-$(eval $(call handoff_level,eco,demapper,$(ECO_BUILD)/demapper/final/demapper.def,$(ECO_BUILD)/demapper/final/demapper.gds))
+$(eval $(call handoff_level,eco,engine,$(HANDOFF_ECO_ENGINE)/final/engine.odb,$(HANDOFF_ECO_ENGINE)/final/engine.gds $(HANDOFF_ECO_ENGINE)/final/engine.odb))
+$(eval $(call handoff_level,eco,demapper,$(HANDOFF_TOP_eco)/demapper.def,$(HANDOFF_TOP_eco)/demapper.gds))
 $(eval $(call handoff_revision,eco))
 
 # Both revisions share the top's routed DEF, which holds for the ECO only if

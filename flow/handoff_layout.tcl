@@ -15,10 +15,18 @@ set grade_line ""
 if {$grade ne ""} {
     set constraints constraints/${level}_$grade.sdc
     set library ${level}_$grade
-    set grade_line [dict get {1g "1 GHz grade, clk 1.000 ns"} $grade]
+    set grade_line [dict get {
+        1g "1 GHz grade, clk 1.000 ns"
+        8ch "eight-channel derivative, 1 GHz, clk 1.000 ns"
+        8ch_eco "eight-channel derivative, ECO revision, 1 GHz, clk 1.000 ns"
+    } $grade]
     if {$level eq "demapper"} {
-        append grade_line [dict get {1g " and ctrl_clk 2.000 ns"} $grade]
+        append grade_line " and ctrl_clk 2.000 ns"
     }
+}
+# the derivative's top is timed with the 1 GHz top's constraints
+if {[info exists ::env(HANDOFF_SDC)]} {
+    set constraints $::env(HANDOFF_SDC)
 }
 
 proc name_grade {path comment} {

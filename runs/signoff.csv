@@ -59,6 +59,46 @@ demapper_1g_eco,setup_slack_ns,0.06161
 demapper_1g_eco,synth_cells,28969
 demapper_1g_eco,timed_endpoints,38464
 demapper_1g_eco,wire_length_um,621788
+demapper_8ch,bench_cycles,2043
+demapper_8ch,bench_lanes,6
+demapper_8ch,bench_llrs_per_cycle,27.03
+demapper_8ch,bench_llrs_per_cycle_after_backpressure,27.02
+demapper_8ch,bench_llrs_per_lane_cycle,4.506
+demapper_8ch,bench_set_change_cycles,81
+demapper_8ch,cell_area_um2,4783.84
+demapper_8ch,core_area_um2,41667.3
+demapper_8ch,die_area_um2,61046.5
+demapper_8ch,excepted_endpoints,8
+demapper_8ch,exceptions,4
+demapper_8ch,hold_slack_ns,0.004097
+demapper_8ch,llrs_per_lane_cycle,4.505
+demapper_8ch,max_delays_ns,1
+demapper_8ch,period_ns,1
+demapper_8ch,power_mw,89.9435
+demapper_8ch,setup_slack_ns,0.092836
+demapper_8ch,synth_cells,22383
+demapper_8ch,timed_endpoints,29182
+demapper_8ch,wire_length_um,385911
+demapper_8ch_eco,bench_cycles,2043
+demapper_8ch_eco,bench_lanes,6
+demapper_8ch_eco,bench_llrs_per_cycle,27.03
+demapper_8ch_eco,bench_llrs_per_cycle_after_backpressure,27.02
+demapper_8ch_eco,bench_llrs_per_lane_cycle,4.506
+demapper_8ch_eco,bench_set_change_cycles,81
+demapper_8ch_eco,cell_area_um2,4783.84
+demapper_8ch_eco,core_area_um2,41667.3
+demapper_8ch_eco,die_area_um2,61046.5
+demapper_8ch_eco,excepted_endpoints,8
+demapper_8ch_eco,exceptions,4
+demapper_8ch_eco,hold_slack_ns,0.004097
+demapper_8ch_eco,llrs_per_lane_cycle,4.505
+demapper_8ch_eco,max_delays_ns,1
+demapper_8ch_eco,period_ns,1
+demapper_8ch_eco,power_mw,89.9778
+demapper_8ch_eco,setup_slack_ns,0.092836
+demapper_8ch_eco,synth_cells,22383
+demapper_8ch_eco,timed_endpoints,29182
+demapper_8ch_eco,wire_length_um,385911
 demapper_eco,bench_cycles,1022
 demapper_eco,bench_lanes,12
 demapper_eco,bench_llrs_per_cycle,54.04

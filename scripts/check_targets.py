@@ -231,9 +231,11 @@ def slvt(top_netlist, engine_netlist, engines):
                every > 0 and share <= SLVT_MAX, "no cells read" if not every else "")
 
 
-def channels(top, engine):
+def channels(top, engine, pairs):
     width = engine.die[2] - engine.die[0]
-    for west, east in PAIRS:
+    if not pairs:
+        print("note  no partitions stand side by side, so no channel between them is measured")
+    for west, east in pairs:
         target = f"channel {west} to {east}"
         if west not in top.components or east not in top.components:
             cannot_run(target, f"{west} or {east} is not in {top.path}")
@@ -338,7 +340,7 @@ def whole_report(signoff_dir, level):
     return report.get("figures", {}), ""
 
 
-def power(signoff_dir, before):
+def power(signoff_dir, before, logic=True):
     """Logic power (power_mw less macro_power_mw) and setup at SS of both levels against release 1.2."""
     figures = {}
     for level in ("engine", "demapper"):
@@ -354,6 +356,8 @@ def power(signoff_dir, before):
         slack = values["setup_slack_func_SS_ns"] * 1000
         result(f"setup at SS, {level}", f"{slack:+.1f} ps, at least +{POWER_SETUP_MIN_PS:g} ps",
                slack >= POWER_SETUP_MIN_PS)
+    if not logic:
+        return
     engine, top = figures["engine"], figures["demapper"]
     if engine is not None:
         logic = engine["power_mw"] - engine["macro_power_mw"]
@@ -441,7 +445,7 @@ def crossing_window(logs):
                    found[side] >= CTRL_CLK_WINDOW_PS)
 
 
-def clock_arrival(flat_dir, sessions, skew_max):
+def clock_arrival(flat_dir, sessions, skew_max, engines):
     for session in sessions:
         target = f"clock arrival at port registers, {session}"
         path = Path(flat_dir) / f"clock_arrival.{session}.tsv"
@@ -452,7 +456,7 @@ def clock_arrival(flat_dir, sessions, skew_max):
         with open(path) as text:
             for row in csv.DictReader(text, delimiter="\t"):
                 levels.setdefault(row["level"], []).append(float(row["arrival_ps"]))
-        if "demapper" not in levels or sum(level.startswith("u_engine_") for level in levels) != 4:
+        if "demapper" not in levels or sum(level.startswith("u_engine_") for level in levels) != engines:
             cannot_run(target, f"{path} lacks the top's or an engine's port registers")
             continue
         every = [time for times in levels.values() for time in times]
@@ -462,6 +466,14 @@ def clock_arrival(flat_dir, sessions, skew_max):
         for level, times in sorted(levels.items()):
             print(f"      {level:<11} {len(times):4d} registers  insertion min {min(times):6.1f}  "
                   f"mean {sum(times) / len(times):6.1f}  max {max(times):6.1f} ps  skew {max(times) - min(times):5.1f} ps")
+
+
+def top_spare_density(top, found):
+    """Spares per thousand of the top's own cells: no macro, partition, physical, spare or tie cell."""
+    own = sum(1 for name, (master, _) in top.components.items()
+              if not name.startswith("spare_") and not PHYSICAL.match(master)
+              and master not in ("engine", "fakeram_256x128"))
+    return 1000.0 * len(found.cells) / own if own else None, len(found.cells), own
 
 
 def by_type(counts):
@@ -535,7 +547,13 @@ def main():
                         help="logic power and setup of the 1 GHz grade against release 1.2")
     parser.add_argument("--window", nargs="+", help="hand-off read-back logs of the top; the ctrl_clk window at each corner")
     parser.add_argument("--reading", help="own power reading folder; idle and full-load targets of the 1 GHz grade")
+    parser.add_argument("--engine-pairs", default=" ".join(f"{west}:{east}" for west, east in PAIRS),
+                        help="engines that stand side by side across a channel, as WEST:EAST, or none")
+    parser.add_argument("--setup", action="store_true", help="setup at SS of both levels, without the power targets")
+    parser.add_argument("--top-spare-density", type=float,
+                        help="least spares per thousand of the top's own cells; needs --spares")
     args = parser.parse_args()
+    pairs = [tuple(pair.split(":")) for pair in args.engine_pairs.split()] if args.engine_pairs != "none" else []
     CONFIGURATIONS.update(zip(("engine", "demapper"), args.configurations))
 
     lefs = [f"{args.platform}/lef/{name}.lef" for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a",
@@ -565,14 +583,25 @@ def main():
     if args.spares:
         spare_cells(engine_spares, top_spares, mix)
     slvt(args.top_netlist, args.engine_netlist, engines)
-    channels(top, engine)
+    channels(top, engine, pairs)
     pin_sides(top)
     layers("engine", engine)
     layers("demapper", top)
     ir_drop(args.signoff)
-    clock_arrival(args.flat, args.sessions.split(), args.skew_max)
-    if args.power:
-        power(args.signoff, POWER_BEFORE_1G)
+    clock_arrival(args.flat, args.sessions.split(), args.skew_max, engines)
+    if args.top_spare_density is not None:
+        target = "spares, top reserve density"
+        if not args.spares:
+            cannot_run(target, "--top-spare-density needs --spares")
+        else:
+            density, count, own = top_spare_density(top, top_spares)
+            if density is None:
+                cannot_run(target, f"no cells of the top's own in {args.top_def}")
+            else:
+                result(target, f"{count} spares for {own} cells, {density:.2f} per thousand, "
+                       f"at least {args.top_spare_density:.2f}", density >= args.top_spare_density)
+    if args.power or args.setup:
+        power(args.signoff, POWER_BEFORE_1G, logic=args.power)
     if args.reading:
         idle_power(args.signoff, args.reading)
     if args.window:

@@ -59,8 +59,12 @@ read_verilog $engine_netlist
 read_verilog $top_netlist
 link_design demapper
 set engines [lsort [lmap cell [get_cells u_engine_*] {get_full_name $cell}]]
-if {[llength $engines] != 4} {
-    fail "[llength $engines] engine instances found, 4 expected"
+set engines_expected 4
+if {[info exists ::env(FLAT_ENGINES)]} {
+    set engines_expected $::env(FLAT_ENGINES)
+}
+if {[llength $engines] != $engines_expected} {
+    fail "[llength $engines] engine instances found, $engines_expected expected"
     finish
 }
 

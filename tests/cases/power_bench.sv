@@ -53,6 +53,9 @@ module power_bench;
   real period_ns = 1.0;
   string load = "stream";
   int setup_cycles = 8000;
+  // the eight-channel derivative has six lanes (+lanes=6), which sets the
+  // egress beats that a load must give
+  int lanes = 12;
   int window_cycles = 2000;
   int seed = 1;
 
@@ -161,6 +164,7 @@ module power_bench;
     void'($value$plusargs("setup_cycles=%d", setup_cycles));
     void'($value$plusargs("window_cycles=%d", window_cycles));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
@@ -209,17 +213,19 @@ module power_bench;
         if (window_beats != 0)
           fail($sformatf("%0d egress beats in the idle window", window_beats));
       end else if (load == "half") begin
-        // each codeword is followed by a pause as long as its own transfer
+        // each codeword is followed by a pause as long as its own transfer;
+        // the ingress takes a codeword as fast with six lanes, so there the
+        // pause is three transfers long, for the same share of the lanes' rate
         while (cycle < setup_cycles)
           @(negedge clk);
         while (cycle < setup_cycles + window_cycles) begin
           longint start;
           start = cycle;
           push_codeword();
-          repeat (cycle - start)
+          repeat ((cycle - start) * (24 / lanes - 1))
             @(negedge clk);
         end
-        if (window_beats < window_cycles * 5 / 16 || window_beats > window_cycles * 5 / 8)
+        if (window_beats < window_cycles * 5 * lanes / 192 || window_beats > window_cycles * 5 * lanes / 96)
           fail($sformatf("%0d egress beats in %0d cycles at half load", window_beats, window_cycles));
       end else begin
         while (cycle < setup_cycles)
@@ -227,8 +233,8 @@ module power_bench;
         while (cycle < setup_cycles + window_cycles)
           push_codeword();
         // twelve lanes give 54 LLRs a cycle, so a full stream leaves a beat
-        // in most cycles of the window
-        if (window_beats < window_cycles * 3 / 4)
+        // in most cycles of the window, and six lanes in three eighths of them
+        if (window_beats < window_cycles * 3 * lanes / 48)
           fail($sformatf("%0d egress beats in %0d cycles", window_beats, window_cycles));
       end
     end

@@ -86,6 +86,16 @@ def raise_power(source, target, level, added_mw, suffix=""):
         (Path(target) / (name + suffix) / "report.json").write_text(json.dumps(report))
 
 
+def lower_setup(source, target, configuration, slack_ns, *others):
+    """Copy the sign-off reports of the named configurations, with one's setup slack at SS set to slack_ns."""
+    for name in (configuration,) + others:
+        report = json.loads((Path(source) / name / "report.json").read_text())
+        if name == configuration:
+            report["figures"]["setup_slack_func_SS_ns"] = slack_ns
+        (Path(target) / name).mkdir(parents=True, exist_ok=True)
+        (Path(target) / name / "report.json").write_text(json.dumps(report))
+
+
 def raise_reading(source, target, load, level, added_mw):
     """Copy the 1 GHz idle and full-load readings, with added_mw more logic power in one; a negative
     amount leaves that reading out."""
@@ -205,6 +215,8 @@ if __name__ == "__main__":
         raise_drop(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), *sys.argv[7:8])
     elif kind == "power":
         raise_power(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), *sys.argv[6:7])
+    elif kind == "setup":
+        lower_setup(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]), *sys.argv[6:])
     elif kind == "reading":
         raise_reading(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]))
     elif kind == "late":

@@ -1,0 +1,1 @@
+s/output logic         llr_valid,/output logic         llr_valid ,/

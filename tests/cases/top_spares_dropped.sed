@@ -1,0 +1,1 @@
+s/^\(    - \)spare_egress/\1unused_egress/
