@@ -397,7 +397,11 @@ def table(args):
             fail(f"{path} gives no power")
         reports[name] = figures
     rows = []
-    for grade in ("1g", "900m"):
+    # the derivative's engine is the 1 GHz engine, read in the derivative's top
+    names = {("1g", "engine"): "``engine_1g``", ("1g", "demapper"): "``demapper_1g``",
+             ("900m", "engine"): "``engine``", ("900m", "demapper"): "``demapper``",
+             ("8ch", "engine"): "``engine_1g`` in ``demapper_8ch``", ("8ch", "demapper"): "``demapper_8ch``"}
+    for grade in ("1g", "900m", "8ch"):
         for level in ("engine", "demapper"):
             for load, title in LOADS:
                 reading = readings.get((grade, level, load))
@@ -406,11 +410,14 @@ def table(args):
                 leakage = reading.get("logic_leakage_ss_mw")
                 memory_leakage = reading.get("sram_leakage_ss_mw")
                 rows.append([
-                    f"``{level}{'_1g' if grade == '1g' else ''}``", title,
+                    names[(grade, level)], title,
                     f"{reading['logic_mw']:.2f}", f"{reading['sram_mw']:.2f}", f"{reading['total_mw']:.2f}",
                     f"{reading['vdd_ma']:.1f}",
                     f"{leakage:.3f}" if leakage is not None else "",
                     f"{memory_leakage:.3f}" if memory_leakage is not None else ""])
+    unread = [f"{grade} {level} {load}" for grade, level, load in readings if grade not in ("1g", "900m", "8ch")]
+    if not rows or unread:
+        fail(f"readings of no known grade: {', '.join(unread) or 'none given'}")
     header = ["Level", "Load", "Logic (mW)", "Memories (mW)", "Total (mW)", "VDD, VSS (mA each)",
               "Logic leakage SS (mW)", "Memory leakage SS (mW)"]
     lines = rst_table(header, rows)
