@@ -259,9 +259,9 @@ Bench runs are named by their ``+test`` plusarg, and runs and run records that d
      - The plan built the derivative around ``engine_1g_eco`` alone, so it would ship the scaling before the drive maker's qualification and leave the base revision out of the hand-off. It was also checked against the locked model, which does not scale. For a high-bit LLR of 6 the model gives 6 and the RTL 5, and every unclipped high-bit LLR from 3 to 8 or from -8 to -2 differs.
      - high
      - Two configurations, as ``demapper_1g_eco`` is to ``demapper_1g``. ``demapper_8ch`` holds ``engine_1g`` and is checked against the locked model, and ``demapper_8ch_eco`` is the same top layout with ``engine_1g_eco``, checked against the model with the ECO patch. The release has ten configurations.
-     - whole sign-off of ``demapper_8ch`` and ``demapper_8ch_eco`` (planned); the ECO targets check that the top is unchanged (planned); sign-off's bench of each revision against its own model (``demapper_8ch`` on RTL: pass)
+     - whole sign-off of ``demapper_8ch`` and ``demapper_8ch_eco`` (both SIGNOFF PASS, runs/derivative_8ch.rst); ``make eco-targets-8ch``, which finds the ECO revision's top DEF equal to the base's and its engine metal-only, with its fault case ``eco-targets-fault-8ch``; sign-off's bench of each revision against its own model (pass in both)
    * - DR47
      - The derivative brings a new draw of mutants (new dispatch and top text, six lanes), and the 1 GHz top caught 26 of 30, exactly at the bar. The plan let the bench copy change only the lane total and allowed a check that cannot apply to six lanes to stand as a listed miss. A pending row gives SIGNOFF OPEN and a release run accepts nothing open, so one survivor or one listed miss would have made the release unreachable, with no way to add the better test.
      - medium
      - Sign-off's function checks run on the derivative's sources before any layout. A survivor gets a better test in the bench patch, which may add checks but never removes or loosens one and gives the reason for each line that it changes beyond the lane total. A miss left after three well-founded attempts leaves the derivative not signed off, and the README says so.
-     - ``make function-8ch`` and ``make function-8ch-eco`` (lock, design, bench, mutants, coverage) before any layout, with the mutant table summarised in runs/derivative_8ch.rst (planned)
+     - ``make function-8ch`` and ``make function-8ch-eco`` (lock, design, bench, mutants, coverage) before any layout, with the mutant table summarised in runs/derivative_8ch.rst (26 of 30 and 18 of 20 caught in both revisions)

@@ -533,3 +533,43 @@ An unused spare flop has ``D`` tied low and captures 0.
 With the spare flops the 1 GHz engine's chains 0 and 1 hold 2,474 flops each, three and four of them spares.
 Both lengths are even, so unlike the 900 MHz engine's chain 0, neither engine chain of the 1 GHz grade inverts its data at ``scan_out``.
 The top has no spare flops.
+
+Eight-channel derivative
+========================
+
+The eight-channel part takes ``demapper_8ch`` (base) or ``demapper_8ch_eco`` (ECO revision), the 1 GHz block with two engines of three lanes each (the Daisywheel-SDM Specification, section Eight-channel derivative).
+It has the ports, widths, port budgets, clocks and resets of the 1 GHz top, and it delivers 27 LLRs a cycle at 4.5 bits, half the block's rate.
+The outline is 432.97 by 140.99 um, with the ingress pins in the middle third of the north edge, the egress pins in the middle third of the south edge and every other pin on the west edge.
+
+Its hand-off is written by ``make handoff-8ch`` into ``build/8ch/handoff_8ch/REVISION/LEVEL/`` and read back by ``make handoff-check-8ch``, with the files of the table in section Hand-off views.
+The engine views are those of the 1 GHz engine (library ``engine_1g_CORNER``).
+The top's views name the derivative and its revision in their first line and in the timing model's library, ``demapper_8ch_CORNER`` in the base and ``demapper_8ch_eco_CORNER`` in the ECO revision, so that they cannot be taken for the sixteen-channel block's ``demapper``.
+
+Scan keeps the twelve ports.
+Ports 0 to 3 carry the engines' chains (chain ``2e + k`` is chain ``k`` of ``u_engine_e``, 2,474 flops each), ports 4 to 10 the top's ``clk`` flops (879 or 877 each) and port 11 its 101 ``ctrl_clk`` flops, so the longest chain is an engine's, as in the sixteen-channel block.
+
+The crossings between ``clk`` and ``ctrl_clk`` in the read-back of the base views allow ``ctrl_clk`` to reach its pin up to 34.9 ps after the ``clk`` edge it rises with and up to 66.4 ps before it (worse corner, FF), inside the 20 ps each way that ``make check-targets-8ch`` holds.
+
+The table gives the derivative's own power reading at TT (``make power-reading-8ch``), on the final layouts of the development build named in runs/derivative_8ch.rst, with the loads of section Power by load.
+The full and half loads use the power bench with ``+lanes=6``: the full load keeps both engines' six lanes busy, and at half load each codeword is followed by a pause three transfers long, because the ingress takes a codeword as fast as at twelve lanes.
+The engine rows are one engine as it runs in the derivative's top.
+
+================================= ============ ========== ============= ========== ================== ===================== ======================
+Level                             Load         Logic (mW) Memories (mW) Total (mW) VDD, VSS (mA each) Logic leakage SS (mW) Memory leakage SS (mW)
+================================= ============ ========== ============= ========== ================== ===================== ======================
+``engine_1g`` in ``demapper_8ch`` Workload run 4.89       0.93          5.82       8.3                0.295                 1.160
+``engine_1g`` in ``demapper_8ch`` Full load    17.29      14.87         32.16      45.9
+``engine_1g`` in ``demapper_8ch`` Half load    13.91      6.84          20.74      29.6
+``engine_1g`` in ``demapper_8ch`` Idle         0.77       0.00          0.77       1.1
+``engine_1g`` in ``demapper_8ch`` Scan shift   2.33       0.96          3.30       4.7
+``demapper_8ch``                  Workload run 5.73       0.59          6.31       9.0                0.512                 0.773
+``demapper_8ch``                  Full load    9.32       1.38          10.70      15.3
+``demapper_8ch``                  Half load    7.28       0.00          7.28       10.4
+``demapper_8ch``                  Idle         4.39       0.00          4.39       6.3
+``demapper_8ch``                  Scan shift   3.45       0.84          4.28       6.1
+================================= ============ ========== ============= ========== ================== ===================== ======================
+
+The top's own workload reading, 5.727 mW, agrees with sign-off's logic power of ``demapper_8ch`` (89.943 mW less 84.194 mW of memories, 5.750 mW) within 0.4%.
+At full load the top's own logic draws 9.32 mW, below the 17.27 mW of release 1.4's 1 GHz top, which has twice the egress slots and group registers and feeds four engines.
+The idle block, the top's own logic and two engines, draws 5.93 mW.
+The ECO revision has the same top and the 1 GHz ECO engine, whose logic differs only in the combiner's scaling, so its rows were not read apart.

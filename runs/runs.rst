@@ -43,6 +43,10 @@ engine 1 GHz, idle     signoff   +102.2       0          +6.8        0         0
 top 1 GHz, idle        signoff   +61.6        0          +7.8        0         0         6,683        idle_1g.rst
 engine 1 GHz, ECO 1.4  signoff   +102.2       0          +7.1        0         0         3,539        idle_1g.rst
 top 1 GHz, ECO 1.4     signoff   +61.6        0          +7.8        0         0         6,683        idle_1g.rst
+top 8ch, first band    placed    +45.2        0          +11.3       6                               derivative_8ch.rst
+top 8ch, lower band    placed    +86.1        0          +11.4       0                               derivative_8ch.rst
+top 8ch                signoff   +92.8        0          +4.1        0         0         4,784        derivative_8ch.rst
+top 8ch, ECO           signoff   +92.8        0          +4.1        0         0         4,784        derivative_8ch.rst
 =====================  ========  ===========  =========  ==========  ========  ========  ===========  ============================
 
 The lane count was chosen from the first synthesis (lane_count.rst). The
@@ -82,3 +86,9 @@ development build: one gate over each egress slot (clocks failed on a
 memory leaf at 74.9 ps against 60 ps at TT), and a gate for each cell
 before the port buffer and memory leaf fixes (electrical failed on
 ``m_axis_tready``).
+
+The rows of the eight-channel derivative (release 1.5) come from its
+development build (runs/derivative_8ch.rst): the two placed rows are the
+router's estimate at placement, with global routing after it, for the
+memories at the released top's height and 16.2 um lower; the sign-off rows
+are the whole runs of both configurations.
