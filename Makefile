@@ -124,8 +124,10 @@ model-check-fault:
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff.status
 LAYOUTS := engine gds-demapper eco-engine eco-demapper
-# the eight-channel derivative's tops, laid out around the 1 GHz engines of this build
-LAYOUTS_8CH := gds-demapper-8ch eco-demapper-8ch
+# the eight-channel derivative's tops, laid out around the 1 GHz engines of
+# this build, and its source copies: no layout reads the ECO revision's copy,
+# but its sign-off run does
+LAYOUTS_8CH := gds-demapper-8ch eco-demapper-8ch sources-8ch
 SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g engine_1g_eco demapper_1g_eco \
 	demapper_8ch demapper_8ch_eco
 OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
