@@ -160,6 +160,7 @@ signoff: $(LAYOUTS) $(LAYOUTS:%=%-1g) $(LAYOUTS_8CH)
 # The 900 MHz revisions are frozen at release 1.0.1, so their routed DEFs and
 # GDS must come out of this build as they were released.
 FROZEN_REFERENCE := runs/frozen_layouts.tsv
+FROZEN_FAULTS := build/frozen/faults
 
 # the routed layouts of both grades against those of another build of them
 # (GDS with the date fields zeroed); the fault case moves one cell in a copy
