@@ -254,7 +254,7 @@ Bench runs are named by their ``+test`` plusarg, and runs and run records that d
      - The dispatch took its lanes per engine as the lane total over four and held eight group registers. At six lanes that is one lane per engine, and lanes 4 and 5 select group registers 8 and 11, which do not exist, so the fifth group of every stream reaches lane 4 as X or as a stale group. The plan's list of what follows the lane count left out the distribution.
      - high
      - The derivative patch gives ``dispatch`` a parameter ``ENGINES`` (2 in the derivative, 4 by default), lanes per engine of ``LANES_TOTAL / ENGINES`` and ``2 * ENGINES`` group registers. It edits ``demapper`` and ``dispatch`` in the derivative's copies alone, and the package and every engine file stay equal to the 1 GHz copies.
-     - ``make lint-8ch``, with a constant index out of range as an error, and ``make lint-8ch-fault`` (the four-engine rule fails at index 11 outside ``[0:7]``); ``make sources-8ch-check`` and ``make sources-8ch-fault``; sign-off's bench on the derivative's RTL, whose ``test=workload`` and other runs reach all six lanes; ``make layouts-compare`` on the released levels (planned)
+     - ``make lint-8ch``, with a constant index out of range as an error, and ``make lint-8ch-fault`` (the four-engine rule fails at index 11 outside ``[0:7]``); ``make sources-8ch-check`` and ``make sources-8ch-fault``; sign-off's bench on the derivative's RTL, whose ``test=workload`` and other runs reach all six lanes; the eight released configurations' 18 routed DEFs and GDS equal to release 1.4's build's in the first release 1.5 build (``scripts/frozen_layouts.py compare``, as ``make layouts-compare`` runs it; runs/release.rst)
    * - DR46
      - The plan built the derivative around ``engine_1g_eco`` alone, so it would ship the scaling before the drive maker's qualification and leave the base revision out of the hand-off. It was also checked against the locked model, which does not scale. For a high-bit LLR of 6 the model gives 6 and the RTL 5, and every unclipped high-bit LLR from 3 to 8 or from -8 to -2 differs.
      - high

@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.5 (not made yet)
+--------------------------
+
+Release 1.5 is to add the eight-channel derivative, ``demapper_8ch`` and
+``demapper_8ch_eco`` (run record derivative_8ch.rst; design review DR45 to
+DR47), beside the eight released configurations, which do not change. It
+has not been made: the one clean build of commit 5c9b378 did not pass in one
+sequence, and the two faults that it found are mended in 09cbb6d and 1cd8e08,
+after which no clean build has run.
+
+The build: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+5c9b378, started at 09:41 UTC, rebuilt every level of both revisions of both
+grades and the derivative's tops, and ran the ten whole sign-off runs with
+``--record`` from 09:50 to 12:01 UTC, one at a time::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS engine_1g_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demapper_1g_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS demapper_8ch: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL demapper_8ch_eco (not signed off): 19 passed; failed: design, bench, coverage, mutants, gatesim, rtl, macros, power, ir, levels, goals; not applicable: antenna, rebuilt, faults, record
+
+``demapper_8ch_eco`` found none of its design files: its sign-off reads the
+derivative's ECO source copy, ``build/8ch/src/eco``, which no layout reads,
+and ``make signoff`` made only the layouts, so in a clean build the copy was
+never made. The development build had made it for the function checks.
+Commit 09cbb6d makes ``make signoff`` make both source copies.
+
+The nine runs that passed wrote their rows of runs/signoff.csv byte for byte
+as committed in 5c9b378, ``demapper_8ch``'s rows included, which came from
+the development build. The 18 routed DEFs and GDS of both grades are those of
+release 1.4's build (``scripts/frozen_layouts.py compare`` on this build and
+the release 1.4 build's folder, as ``make layouts-compare`` runs it)::
+
+    COMPARE PASS 18 layouts the same in build and (release 1.4 build)/build
+
+and the derivative's routed DEF, final DEF and netlist, and its ECO revision's
+DEF, are those of the development build, byte for byte.
+
+The own checks of both grades and of the derivative then ran in the same
+``make signoff`` sequence (``make -k``), from 12:01 UTC. Every one passed
+but one: ``frozen-layouts-fault`` stopped at its first line, ``rm -rf  &&
+mkdir -p`` with no folder, because commit 4e1b71f had dropped the line that
+names its folder (``FROZEN_FAULTS``) together with the layouts-compare rules;
+release 1.4's build, of 956d104, came before that commit. Commit 1cd8e08
+puts the line back. ``make signoff`` therefore ended with the failed record
+run and the failed fault case. The checks that passed include, for both
+grades, as in release 1.4: the frozen layouts (``FROZEN PASS 9 layouts as in
+release 1.0.1``), flat timing, the targets, their fault cases and the folder
+lock's, the scan flush of every chain with its fault cases, the loop proofs,
+the ECO model and targets, the hand-off and read-back with their fault
+cases, the power breakdown, the equivalence of the idle gating, the bursty
+benches with their fault cases, and for the derivative: the source and lint
+checks with their fault cases, flat timing, ``check-targets-8ch`` and its
+fault cases, the scan flush, the hand-off and read-back, the ECO targets and
+the derivative's ECO targets and their fault case. The derivative's power
+reading in this build was still running when this record was written; in the
+development build it passed, 0.39% from sign-off (runs/derivative_8ch.rst).
+
+In the same build, after ``make build/8ch/src/eco/patched`` made the missing
+copy, ``signoff run signoff/demapper_8ch_eco.toml -j 12 --record`` passed, from
+13:59 to 14:11 UTC, and wrote its rows of runs/signoff.csv byte for byte as
+committed from the development build::
+
+    SIGNOFF PASS demapper_8ch_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+
+``signoff run signoff/NAME.toml -j 12 --release --out build/release/NAME``
+ran on each of the ten configurations in that build, one at a time beside
+the own checks, from 12:01 to 13:58 UTC, each top reading its engine's
+release verdict (``-D engine_report=build/release/ENGINE/report.json``, the
+derivative's tops that of ``engine_1g`` or ``engine_1g_eco``). The release run
+of ``demapper_8ch_eco`` came after the ECO copy was made, and before it the
+clone's runs/signoff.csv, which the failed record run had left without that
+configuration's bench and power rows, was checked out as committed::
+
+    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_1g_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS demapper_1g_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS demapper_8ch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS demapper_8ch_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+What remains for release 1.5 is one clean build of a commit with both mends,
+``make signoff SIGNOFF_FLAGS=--record`` in one sequence and the ten release
+runs from it, and the records that name it. CI (``make ci``, 36 steps) passed
+on clean clones of 5c9b378 (1,536 s) and 1cd8e08 (1,481 s), each beside this
+build's runs; the later commits change only records.
+
 Release 1.4
 -----------
 
