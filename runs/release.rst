@@ -50,7 +50,9 @@ but one: ``frozen-layouts-fault`` stopped at its first line, ``rm -rf  &&
 mkdir -p`` with no folder, because commit 4e1b71f had dropped the line that
 names its folder (``FROZEN_FAULTS``) together with the layouts-compare rules;
 release 1.4's build, of 956d104, came before that commit. Commit 1cd8e08
-puts the line back. ``make signoff`` therefore ended with the failed record
+puts the line back; in the same build, ``make frozen-layouts-fault
+FROZEN_FAULTS=build/frozen/faults`` then failed on the moved cell and on the
+shifted shape, as it must. ``make signoff`` therefore ended with the failed record
 run and the failed fault case. The checks that passed include, for both
 grades, as in release 1.4: the frozen layouts (``FROZEN PASS 9 layouts as in
 release 1.0.1``), flat timing, the targets, their fault cases and the folder
