@@ -47,6 +47,7 @@ Open, or noticed and left alone:
 
 - The eight-channel derivative's function checks caught 26 of 30 mutants and 18 of 20 control mutants in both revisions, the bars. Two survivors are new in its top text and have no better test in the bench copy: the ingress's second head valid held low (27), which moves issue cycles but no data at six lanes, and the egress output's fetch-valid reset inverted (96), which changes `m_axis_tdata` once while `m_axis_tvalid` is low; the other four are engine or gate survivors ([runs/derivative_8ch.rst](runs/derivative_8ch.rst)).
 - The derivative's flat timing keeps +0.6 ps of hold at FF on `s_axis_tuser[0]` into the ingress (sign-off +4.1 ps), against +7.3 ps in release 1.4's 1 GHz top; why the router's 10 ps hold margin comes out lower in the flat session was not traced.
+- `make -n signoff` in a clean checkout now stops at the derivative's GDS rule, because the 1 GHz engine's GDS that it merges is made by the grade's own make (`make engine-1g`), which a dry run does not run; the real run makes the grades' layouts first.
 - The derivative's power was read for its base revision only; its ECO top is the same layout, and sign-off gives both 5.750 mW of logic.
 - The floorplan's own global route of the engine ends one track over on one gcell edge at the lane 1 table's read corner, with free physical tracks; the routed engine has no violation ([runs/engine_margin.rst](runs/engine_margin.rst)).
 - Mutants: the recorded runs caught 27 of 30 in the 900 MHz engine (90%) and 28 of 30 in its top (93.3%), with every control mutant of the engine and 19 of 20 of the top's caught; on the gated 1 GHz grade the release 1.4 record caught 27 of 30 in the engine and 26 of 30 in the top (the bar), with 19 of 20 and 18 of 20 control mutants. The survivors of release 1.3 (engine 10, 18, 26; top 14, 20, 94) cannot be shown at any specified output and are recorded with their reasons ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The new 1 GHz survivors sit in the gating and change no output: the table gate's enable held open (engine 100), the combiner's path and best stages left out of its holds-a-cell output (top 26, 105), which the clip stage covers because a group's cells travel in consecutive cycles, and one egress cell gate's clock inverted (top 24) ([runs/idle_1g.rst](runs/idle_1g.rst), Mutants). The one-cycle core resets that catch five lost-reset mutants are shorter than the specified minimum.
