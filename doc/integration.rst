@@ -223,7 +223,7 @@ For table set ``s``:
 1. Write ``s`` to ``TABLE_SELECT``.
 2. For each region ``r`` from 0 to 63, write the six words of row ``r`` at ``0x800 + 32r + 4w`` (``w`` from 0 to 5), with the metric of level ``L`` in byte ``L mod 4`` of word ``L div 4``. At 3.5 bits only words 0 to 2 are needed.
 3. Write ``CONTROL`` with bit ``4 + s`` at the set's mode (1 for 4.5 bits), the other sets' mode bits unchanged, and ``enable`` at 1.
-4. Send codewords with ``s_axis_tuser[1:0] = s``. A codeword whose first beat is accepted after the ``bvalid`` of the last table write uses the new table.
+4. Send codewords with ``s_axis_tuser[1:0] = s``. A codeword whose first beat is accepted at or after the first ``ctrl_clk`` edge at which the ``bvalid`` of the last table write is high uses the new table.
 
 Rewriting a set
 ===============

@@ -148,7 +148,7 @@ A codeword can therefore hold any number of groups, and a group is never split.
 ``tuser[1:0]`` of the first beat selects the codeword's table set, and its mode is ``CONTROL.mode`` of that set at the same edge.
 Both are kept for the whole codeword.
 
-``s_axis_tready`` is low while the core is in reset, while ``CONTROL.enable`` is 0 and the next beat is a first beat, and while the ingress buffer is full (254 beats) or draining.
+``s_axis_tready`` is low while the core is in reset, while ``CONTROL.enable`` is 0 and the next beat is a first beat, and while the ingress buffer is full (255 beats) or draining, and high otherwise.
 The buffer drains whenever its macro holds data and the lanes can take groups, and it takes no new beat until it is empty.
 When ``enable`` is cleared during a codeword, that codeword is still taken to its ``tlast`` beat.
 
@@ -205,7 +205,7 @@ Control port
 
 The AXI4-Lite slave serves one transaction at a time.
 The order in which it raises ``awready`` and ``wready`` is free.
-If a read and a write are both waiting in the same cycle, the write is served first, so a read of the register being written returns the new value.
+If a read and a write are both waiting in the same cycle, the write is served first, unless a core reset holds it off, so a read of the register being written returns the new value.
 Address bits 1:0 are ignored.
 A write's ``wstrb`` selects the bytes written, in control registers and in table words alike.
 
@@ -218,13 +218,16 @@ The read-only registers are at core-domain addresses, so such a write is held of
 Reserved bits read as 0 and ignore writes.
 
 ``awready``, ``wready`` and ``arready`` rise one cycle after the slave sees the request, which for a write means both ``awvalid`` and ``wvalid``, so the handshake is at the second edge.
-The response follows the handshake edge by the number of ``ctrl_clk`` cycles below, when no broadcast is running and the set is not busy.
+The response follows the handshake edge by the number of ``ctrl_clk`` cycles below.
+Window accesses also wait while a broadcast runs, and window writes while their set is busy.
+The other rows always hold.
 
 ========================================================================  ======
 access                                                                    cycles
 ========================================================================  ======
 ``CONTROL``, ``TABLE_SELECT``, an unmapped offset, a read-only write      1
 ``STATUS`` or counter read                                                3
+window word 6 or 7, read or write                                         3
 window read                                                               4
 window write                                                              5
 ========================================================================  ======
@@ -312,7 +315,7 @@ The counters are 32 bits wide, wrap, and reset to 0 with the core.
      - 0
      - ``loaded_valid``
      - 0
-     - the lanes hold a whole, current copy of ``loaded_set``
+     - ``loaded_set`` is current and its codewords need no broadcast: set when the set's broadcast starts, cleared by a core reset and by a write to the set. The lanes hold the whole set once ``broadcast`` is 0
    * - ``STATUS``
      - 2:1
      - ``loaded_set``
@@ -327,7 +330,7 @@ The counters are 32 bits wide, wrap, and reset to 0 with the core.
      - 7:4
      - ``busy``
      - 0
-     - bit ``4 + s`` is set while an accepted codeword of set ``s`` has groups still to issue, or while ``s`` is loaded and any lane has lookups left
+     - bit ``4 + s`` is set while an accepted codeword of set ``s`` (a codeword is accepted at its first beat) has groups still to issue, or while ``s`` is loaded and any lane has lookups left
    * - ``STATUS``
      - 8
      - ``ingress_pending``
@@ -382,7 +385,7 @@ Where requests meet
      - a window write, and the first beat of a codeword of set ``s`` while the write is pending
      - the order is free, and the codeword may see the old or the new word
    * - table set ``s``
-     - a codeword whose first beat is accepted after the write's ``bvalid``
+     - a codeword whose first beat is accepted at or after the first ``ctrl_clk`` edge at which the write's ``bvalid`` is high
      - the codeword uses the new data
    * - loaded set
      - a window write to the set that is loaded in the lanes
@@ -403,7 +406,7 @@ Where requests meet
      - a register write, and a codeword's first beat at the same time
      - the order is free, and the codeword takes the old or the new value
    * - ``CONTROL.mode`` or ``CONTROL.enable``
-     - a register write, and a codeword whose first beat is accepted after the write's ``bvalid``
+     - a register write, and a codeword whose first beat is accepted at or after the first ``ctrl_clk`` edge at which the write's ``bvalid`` is high
      - the codeword takes the new value
    * - ``TABLE_SELECT``
      - a write, and a later window access
@@ -428,7 +431,7 @@ No port takes a transfer while the logic behind it is in reset.
      - both
    * - ingress
      - ``tready`` low, the partly received codeword is dropped, and the next beat taken is a first beat
-     - the codeword in progress is taken to its end, then ``tready`` stays low at first beats because ``enable`` is 0
+     - the codeword in progress is taken to its end, then ``tready`` stays low at first beats because ``enable`` is 0; a codeword that starts before then takes its set's mode or 0
      - as for a core reset
    * - egress
      - ``tvalid`` and ``tlast`` low, ``tkeep`` all ones, and a codeword being sent ends without ``tlast``
@@ -447,7 +450,7 @@ An access can be made in the first cycle after a reset ends, and it is served on
 A core reset clears the egress buffer's pointers but not its contents.
 
 The windows below hold whatever the phase of the reset edges, and outside them a port may or may not be in reset.
-Edges are rising edges of the clock named, counted from the edge of the reset input.
+Edges are rising edges of the clock named, counted from the edge of the reset input, and no transfer takes place at any edge of a window, the first and the last included.
 
 ==================================================  ============================================  ============================================
 behaviour                                           from                                          to
@@ -456,6 +459,8 @@ behaviour                                           from                        
 no core-domain access accepted                      9th ``clk`` edge after ``rst_n`` falls        5th ``clk`` edge after ``rst_n`` rises
 every AXI4-Lite ready low                           5th ``ctrl_clk`` edge after ``ctrl_rst_n``    2nd ``ctrl_clk`` edge after ``ctrl_rst_n``
                                                     falls                                         rises
+no first beat taken                                 5th ``ctrl_clk`` edge after ``ctrl_rst_n``    until ``enable`` is written to 1
+                                                    falls
 ==================================================  ============================================  ============================================
 
 With ``enable`` at 1, ``s_axis_tready`` rises at the 6th ``clk`` edge after ``rst_n`` rises, or the 7th when the synchronizer samples late.

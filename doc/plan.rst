@@ -325,7 +325,7 @@ The FIFO has 8 entries, and the egress writes no further beat into the macro whi
 Sizing the FIFO for the macro instead would take 128 entries, since every codeword takes at least one beat.
 
 At the ingress, groups bypass the macro through an 8-group queue while the macro is empty.
-When the queue is full, beats go into the macro with ``s_axis_tready`` still high, and ``s_axis_tready`` falls once 254 beats are held (the macro peaks at 256 with the beats already in flight).
+When the queue is full, beats go into the macro with ``s_axis_tready`` still high, and ``s_axis_tready`` falls once 255 beats are held (the macro peaks at 256 with the beat already in flight).
 As soon as the queue has room for a read, reads have priority, and ``s_axis_tready`` stays low until the macro and its 4-cycle read pipeline are empty.
 The lanes take 0.75 beats a cycle at full rate, so a source that always has data sees ``s_axis_tready`` low about 25% of the time.
 The mode and ``enable`` are read from ``CONTROL`` at the edge that accepts a codeword's first beat.
@@ -374,7 +374,7 @@ A broadcast reads both macros in one cycle, so it sends a set in 64 cycles.
 The broadcast writes every lane's table through the ``table_`` port, and all twelve lanes hold the same set.
 
 The ``s_axis_tuser`` of a codeword's first beat selects its set, and the set and its mode (from ``CONTROL``) are latched there for the whole codeword.
-The top keeps the number of the set loaded in the lanes with a valid bit, cleared by reset and by any write to that set.
+The top keeps the number of the set loaded in the lanes with a valid bit, set when its broadcast starts and cleared by reset and by any write to that set.
 Only a codeword's first group is checked against the loaded set and its valid bit.
 A codeword whose set is not the loaded, valid one waits until every lane has done its last lookup of the old set, and the broadcast then rewrites every lane's table.
 In each engine, ``table_write`` may rise at the pin from the 9th stall-free cycle after the last group sent to any of its lanes.
@@ -385,7 +385,7 @@ With idle lanes, the first group of a codeword that needs a new set is issued 76
 With busy lanes it also adds the drain of the last old-set lookups, at most 18 stall-free cycles, and any stalled cycles during the drain.
 At 1.5 groups a cycle a change of ``C`` cycles costs about ``1.5 C`` group slots, so a stream that changes set every ``N`` groups runs at about ``N / (N + 1.5 C)`` of full rate.
 The tables bench run alternates two sets with codewords of 8 groups and measures 81 cycles a change.
-Codewords of 16 groups that alternate between two sets run at 5.4 LLRs a cycle, a tenth of full rate.
+Codewords of 16 groups that alternate between two sets therefore run at about 0.12 of full rate (``N = 16``, ``C = 81``), 6.3 LLRs a cycle.
 
 A window write is a read-modify-write of one 128-bit macro word, since the macro has no write mask.
 Every table write is held while a broadcast runs, because a write to set ``s ^ 1`` would use macro ``s ^ 1``, which the broadcast of set ``s`` reads.
@@ -515,7 +515,8 @@ The scan flop has only a QN output, so each stage inverts the shifted data.
 =======================  =======================  =============================================
 chain                    flops                    content
 =======================  =======================  =============================================
-engine, 0 and 1          2,481 each               south and north half, from and to the east edge
+engine 900 MHz, 0 and 1  2,471 and 2,470          south and north half, from and to the east edge
+engine 1 GHz, 0 and 1    2,474 each               south and north half, from and to the east edge
 top, 8, 9 and 10         2,692, 2,692 and 2,691   ``clk`` flops of the top
 top, 11                  101                      ``ctrl_clk`` flops of the top
 =======================  =======================  =============================================
