@@ -45,8 +45,12 @@ $(ENGINE_DIR)/check_floorplan.log: $(ENGINE_DIR)/5_groute.odb scripts/check_floo
 		$(call own_check,scripts/check_floorplan.tcl,$@.new)
 	mv $@.new $@
 
-# each own check must fail on the faults of tests/cases
-$(ENGINE_DIR)/check_faults.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.tcl scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl tests/cases/bad_engine.sdc
+# each own check must fail on the faults of tests/cases; the floorplan check
+# also on the placed engine crowded to between its bound and 56% by four 32x46
+# register files (0.6 points of the core each), and the window check of that
+# case on a window that ends below the crowded engine
+$(ENGINE_DIR)/check_faults.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.tcl scripts/check_floorplan.tcl tests/cases/bad_floorplan.tcl tests/cases/bad_engine.sdc \
+		tests/cases/target_faults.py tests/cases/utilization_window.py
 	CHECK_DEF=$(ENGINE_DIR)/4_place.def BAD_DEF=$(ENGINE_DIR)/bad_floorplan.def \
 		openroad -exit -no_splash tests/cases/bad_floorplan.tcl > $(ENGINE_DIR)/bad_floorplan.log 2>&1
 	! CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_DIR)/bad_floorplan.def \
@@ -57,6 +61,13 @@ $(ENGINE_DIR)/check_faults.log: $(ENGINE_DIR)/4_place.odb scripts/check_placed.t
 	! CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_DIR)/4_place.def CHECK_SDC=tests/cases/bad_engine.sdc \
 		openroad -exit -no_splash scripts/check_placed.tcl > $(ENGINE_DIR)/bad_sdc_check.log 2>&1
 	grep -q "constraints match nothing" $(ENGINE_DIR)/bad_sdc_check.log
+	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/4_place.def $(ENGINE_DIR)/crowded.def fakeregfile_32x46 4
+	! CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_DIR)/crowded.def \
+		openroad -exit -no_splash scripts/check_floorplan.tcl > $(ENGINE_DIR)/crowded_check.log 2>&1
+	grep -m1 "^FAIL utilization " $(ENGINE_DIR)/crowded_check.log
+	python3 tests/cases/utilization_window.py $(ENGINE_DIR)/crowded_check.log utilization 56.0
+	! python3 tests/cases/utilization_window.py $(ENGINE_DIR)/crowded_check.log utilization 54.5 > $(ENGINE_DIR)/crowded_window.log
+	grep -q "^WINDOW FAIL crowded engine at .*, outside 54.5% to 54.5%" $(ENGINE_DIR)/crowded_window.log
 	echo "both checks failed on their faults" > $@
 
 .PHONY: check-engine early-engine early-demapper function
@@ -133,12 +144,12 @@ SIGNOFF_CONFIGS := engine demapper engine_eco demapper_eco engine_1g demapper_1g
 OWN_CHECKS := frozen-layouts frozen-layouts-fault flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper \
 	scan-flush scan-flush-fault reset-xcheck random-start own-sim-faults loop-proof loop-proof-fault loop-paths \
 	model-check-eco model-check-eco-fault eco-targets eco-targets-fault handoff handoff-check power-breakdown \
-	own-targets-busy-fault
+	own-targets-busy-fault own-targets-crowded
 # checks of the 1 GHz grade's own layouts
 OWN_CHECKS_1G := flat-timing check-targets own-targets-faults scan-shift-engine scan-shift-demapper scan-flush scan-flush-fault \
 	loop-paths eco-targets eco-targets-fault handoff handoff-check spare-mix-check spare-mix-fault spare-cone-proof spare-clearance-fault \
 	spare-cone-proof-fault power-breakdown power-breakdown-fault loop-proof loop-proof-fault equiv-idle equiv-idle-fault \
-	idle-bench-netlist own-targets-busy-fault
+	idle-bench-netlist own-targets-busy-fault own-targets-crowded
 # the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL
 IDLE_BENCHES := idle-bench idle-bench-long idle-bench-fault idle-intent-fault idle-table-intent-fault
 # checks of the eight-channel derivative

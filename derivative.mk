@@ -136,7 +136,7 @@ DERIVATIVE_SPARE_DENSITY := 1.65
 derivative_targets = python3 scripts/check_targets.py --platform $(PLATFORM_DIR) \
 	--engine-def $(DERIVATIVE_ENGINE)/final/engine.def --engine-netlist $(or $(5),$(DERIVATIVE_ENGINE)/final/engine.v) \
 	--top-def $(1) --top-netlist $(DERIVATIVE_DIR)/7_route.v --signoff $(2) --flat $(3) \
-	--configurations engine_1g demapper_8ch --skew-max 90 --spares $(SPARE_MIX) --utilization-max $(SPARE_UTILIZATION_MAX) \
+	--configurations engine_1g demapper_8ch --skew-max 90 --spares $(SPARE_MIX) \
 	--engine-pairs none --setup --top-spare-density $(DERIVATIVE_SPARE_DENSITY) --window $(4)
 
 check-targets-8ch: flat-timing-8ch $(DERIVATIVE_WINDOW_LOGS)

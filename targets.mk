@@ -6,7 +6,7 @@ FLAT_DIR ?= $(FLOW_BUILD)/flat
 FLAT_TIMEOUT ?= 1800
 FLAT_SESSIONS := func.slow func.fast shift.slow shift.fast
 
-.PHONY: flat-timing check-targets own-targets-faults own-targets-busy-fault
+.PHONY: flat-timing check-targets own-targets-faults own-targets-busy-fault own-targets-crowded
 
 # top parasitics
 # The top flow writes no SPEF, so the routed DEF is extracted here, with the
@@ -53,12 +53,12 @@ flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/timing.%.log)
 # whole sign-off runs of the grade's base configurations.
 SIGNOFF_REPORTS := build/signoff
 PORT_SKEW_MAX := $(if $(GRADE),90,100)
-# The 1 GHz grade's base levels carry spare cells. Its engine must still
-# read 54% from the routed DEF with them, below 54.5% (the Daisywheel-SDM
-# architecture, Spare cells and a metal-only ECO).
+# The engine of either grade must read 54% from the routed DEF, below 54.5%
+# (scripts/check_targets.py); the 1 GHz grade's base levels carry spare cells
+# and count them (the Daisywheel-SDM architecture, Spare cells and a
+# metal-only ECO).
 SPARE_MIX ?= flow/1g/spare_mix.tsv
-SPARE_UTILIZATION_MAX := 54.5
-SPARE_TARGETS := $(if $(filter 1g,$(GRADE)), --spares $(SPARE_MIX) --utilization-max $(SPARE_UTILIZATION_MAX))
+SPARE_TARGETS := $(if $(filter 1g,$(GRADE)), --spares $(SPARE_MIX))
 # The 1 GHz grade's logic power and setup at SS are held to release 1.3's
 # targets (the Daisywheel-SDM architecture, Power at 1 GHz), and its own
 # reading at idle and full load to release 1.4's (Idle power at 1 GHz).
@@ -113,9 +113,6 @@ ifeq ($(GRADE),1g)
 	python3 tests/cases/target_faults.py untie $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/untied_spare.def lane2
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/untied_spare.def) > $(TARGET_FAULTS)/untied_spare.log 2>&1
 	grep -m1 "^FAIL  spares tied, engine .* 1 not on their own cluster's tie cells" $(TARGET_FAULTS)/untied_spare.log
-	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/final/engine.def $(TARGET_FAULTS)/crowded.def fakeregfile_32x46
-	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(TARGET_FAULTS)/crowded.def) > $(TARGET_FAULTS)/crowded.log 2>&1
-	grep -m1 "^FAIL  engine utilization (cells and macros / core) .* at most $(SPARE_UTILIZATION_MAX)%" $(TARGET_FAULTS)/crowded.log
 	python3 tests/cases/target_faults.py power $(SIGNOFF_REPORTS) $(TARGET_FAULTS)/hot_top demapper 20.0 $(GRADE_SUFFIX)
 	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(TARGET_FAULTS)/hot_top) > $(TARGET_FAULTS)/hot_top.log 2>&1
 	grep -m1 "^FAIL  logic power, demapper " $(TARGET_FAULTS)/hot_top.log
@@ -143,6 +140,21 @@ ifeq ($(GRADE),1g)
 endif
 	scripts/folder_lock.sh release $(TARGET_FAULTS) $$PPID
 	@echo "own-targets-faults: each check failed on its bad input"
+
+# The utilization check must fail on an engine crowded to between its bound
+# and 56%, one 32x46 register file (102 um2, 0.6 points of the core) over the
+# routed engine. It reads layouts only, so it stands apart from the cases
+# above, which need the sign-off reports.
+CROWDED_DIR = $(FLAT_DIR)/crowded
+
+own-targets-crowded: $(ENGINE_DIR)/final/engine.def $(FLAT_ENGINE_NETLIST) $(FLAT_TOP_DEF) $(FLAT_TOP_NETLIST) \
+		scripts/check_targets.py tests/cases/target_faults.py tests/cases/utilization_window.py
+	rm -rf $(CROWDED_DIR) && mkdir -p $(CROWDED_DIR)
+	python3 tests/cases/target_faults.py crowd $(ENGINE_DIR)/final/engine.def $(CROWDED_DIR)/crowded.def fakeregfile_32x46 1
+	! $(call TARGETS_CHECK,$(FLAT_ENGINE_NETLIST),$(FLAT_TOP_DEF),$(SIGNOFF_REPORTS),,$(CROWDED_DIR)/crowded.def) > $(CROWDED_DIR)/crowded.log 2>&1
+	grep -m1 "^FAIL  engine utilization (cells and macros / core) " $(CROWDED_DIR)/crowded.log
+	python3 tests/cases/utilization_window.py $(CROWDED_DIR)/crowded.log "engine utilization" 56.0
+	@echo "own-targets-crowded: the utilization check failed on the crowded engine"
 
 # The fault cases' logs are written with '>' into one folder, so two runs at
 # once in one build truncate each other's logs, and a grep can then miss a

@@ -5,11 +5,12 @@ set def $::env(CHECK_DEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # targets by level
-# utilization is cells, taps and macros over the core; placement may add two
-# points of buffers over the 54% that the core is sized for
+# utilization is cells, taps and macros over the core; the engine is held
+# below 54.5%, which rounds to the 54% target of each partition (the
+# requirements)
 set targets {
     engine {
-        utilization_max 56.0 top_layer M5 halo 1.9 open_face 12.0
+        utilization_max 54.5 top_layer M5 halo 1.9 open_face 12.0
         chains {scan_in[0] scan_out[0] scan_in[1] scan_out[1]} domains {clk}
         flow_script flow/engine_groute.tcl
     }
@@ -69,9 +70,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), at most %.1f%%" \
+set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), below %.1f%%" \
     $utilization $cell_area $macro_area $core_area [dict get $target utilization_max]]
-if {$utilization > [dict get $target utilization_max]} {
+if {$utilization >= [dict get $target utilization_max]} {
     fail $message
 } else {
     pass $message

@@ -11,8 +11,10 @@ from pathlib import Path
 
 import spares
 
+# engine utilization: the 54% target of each partition (the requirements),
+# held below 54.5%, which rounds to it
 UTILIZATION_TARGET = 54.0
-UTILIZATION_MAX = 56.0
+UTILIZATION_MAX = 54.5
 SLVT_MAX = 35.0
 CHANNEL_MAX_UM = 10.0
 IR_DROP_SHARE = 1.5
@@ -188,7 +190,7 @@ def netlist_cells(path):
     return cells
 
 
-def utilization(engine, sizes, maximum=UTILIZATION_MAX, with_spares=False):
+def utilization(engine, sizes, with_spares=False):
     target = "engine utilization (cells and macros / core)"
     cell_area = macro_area = spare_area = 0.0
     for name, (master, placed) in engine.components.items():
@@ -206,15 +208,13 @@ def utilization(engine, sizes, maximum=UTILIZATION_MAX, with_spares=False):
     x0, y0, x1, y1 = engine.core()
     core_area = (x1 - x0) * (y1 - y0)
     share = 100.0 * (cell_area + macro_area) / core_area
-    digits = 2 if with_spares else 1
-    measured = (f"{share:.{digits}f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {core_area:.0f} um2); "
-                f"target {UTILIZATION_TARGET:.0f}%, at most {maximum:g}%")
+    measured = (f"{share:.2f}% (cells {cell_area:.0f} + macros {macro_area:.0f} um2 over {core_area:.0f} um2); "
+                f"target {UTILIZATION_TARGET:.0f}%, below {UTILIZATION_MAX:g}%")
     if with_spares:
         measured += f"; spares {spare_area:.0f} um2, {100.0 * spare_area / core_area:.2f} points"
-    reason = (f"{cell_area + macro_area - UTILIZATION_TARGET / 100 * core_area:.0f} um2 of cells over what the core "
-              f"was sized for at {UTILIZATION_TARGET:.0f}%, past the {maximum - UTILIZATION_TARGET:g} points "
-              f"left for repair and the clock tree")
-    result(target, measured, share <= maximum, reason)
+    reason = (f"{cell_area + macro_area - UTILIZATION_TARGET / 100 * core_area:.0f} um2 of cells and macros over the "
+              f"{UTILIZATION_TARGET:.0f}% that the core was sized for, at or past the {UTILIZATION_MAX:g}% bound")
+    result(target, measured, share < UTILIZATION_MAX, reason)
 
 
 def slvt(top_netlist, engine_netlist, engines):
@@ -542,7 +542,6 @@ def main():
                         help="sign-off configurations of the engine and the top, whose reports give the drops")
     parser.add_argument("--skew-max", type=float, default=SKEW_MAX_PS)
     parser.add_argument("--spares", help="spare mix table; checks the spare cells of both levels")
-    parser.add_argument("--utilization-max", type=float, default=UTILIZATION_MAX)
     parser.add_argument("--power", action="store_true",
                         help="logic power and setup of the 1 GHz grade against release 1.2")
     parser.add_argument("--window", nargs="+", help="hand-off read-back logs of the top; the ctrl_clk window at each corner")
@@ -579,7 +578,7 @@ def main():
         return 1
     engines = sum(master == "engine" for master, _ in top.components.values())
 
-    utilization(engine, sizes, args.utilization_max, bool(args.spares))
+    utilization(engine, sizes, bool(args.spares))
     if args.spares:
         spare_cells(engine_spares, top_spares, mix)
     slvt(args.top_netlist, args.engine_netlist, engines)

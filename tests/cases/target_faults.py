@@ -197,11 +197,14 @@ def untie_spare(source, target, cluster):
     print(f"{moved} moved onto {net}")
 
 
-def crowd(source, target, master):
-    """Add one macro to the components."""
+def crowd(source, target, master, count=1):
+    """Add count copies of a macro to the components."""
     lines = open(source).read().split("\n")
     end = next(number for number, line in enumerate(lines) if line.startswith("END COMPONENTS"))
-    lines.insert(end, f"    - fault_crowd {master} + FIXED ( 0 0 ) N ;")
+    names = ["fault_crowd"] if count == 1 else [f"fault_crowd_{index}" for index in range(count)]
+    lines[end:end] = [f"    - {name} {master} + FIXED ( 0 0 ) N ;" for name in names]
+    start = next(number for number, line in enumerate(lines) if line.startswith("COMPONENTS "))
+    lines[start] = f"COMPONENTS {int(lines[start].split()[1]) + count} ;"
     open(target, "w").write("\n".join(lines))
 
 
@@ -228,6 +231,6 @@ if __name__ == "__main__":
     elif kind == "untie":
         untie_spare(sys.argv[2], sys.argv[3], sys.argv[4])
     elif kind == "crowd":
-        crowd(sys.argv[2], sys.argv[3], sys.argv[4])
+        crowd(sys.argv[2], sys.argv[3], sys.argv[4], *(int(count) for count in sys.argv[5:6]))
     else:
         sys.exit(f"unknown fault {kind}")
