@@ -184,7 +184,7 @@ Bench runs are named by their ``+test`` plusarg, and runs and run records that d
      - About 415 spares at 0.13 to 0.15 um2 add about 0.35 points, not 0.2, to the engine's 54.15% on its 17,127 um2 core.
      - medium
      - The engine must still read 54% from its routed DEF, below 54.5%, in the released outline. Area recovery on paths with slack freed no area, so the general reserve was sized to fit, on a 22 um grid of 19 groups. The engine's spares are 417 cells with their ties, 40.2 um2, and the routed engine reads 54.43% in the targets check (54.32% in sign-off's report).
-     - ``make check-targets-1g`` with the spare table and the 54.5% bound, and its fault cases in ``make own-targets-faults-1g`` (a cluster short of a type, an untied spare, a crowded core); whole sign-off run of ``engine_1g`` with the spares (pass, setup +102.9 ps at SS, hold +5.5 ps at FF, IR drop 0.89%)
+     - ``make check-targets-1g`` with the spare table and the 54.5% bound, and its fault cases in ``make own-targets-faults-1g`` (a cluster short of a type, an untied spare) and ``make own-targets-crowded-1g`` (a crowded core); whole sign-off run of ``engine_1g`` with the spares (pass, setup +102.9 ps at SS, hold +5.5 ps at FF, IR drop 0.89%)
    * - DR32
      - Spares at the top cannot be used by this ECO, which keeps the top unchanged, and they force the top with the grade's thinnest margins (+3.9 ps hold at FF, 35.9 ps port-register skew against 50 ps) to be closed again.
      - low

@@ -74,7 +74,9 @@ Release 1.0 and its runs: release.rst. Other records: repeatability.rst (repeata
 slack before and after the restructure), llr_tag_removal.rst,
 mutant_survivors.rst, scan_flush.rst (scan flush of the final netlists) and
 handoff_timing.rst (shift-mode constraints that the open timer times, and the
-hand-off's slack against sign-off's).
+hand-off's slack against sign-off's) and utilization_bound.rst (the engine's
+utilization checks at the 54.5% bound, placed and routed, with their fault
+cases).
 
 The idle rows of the 1 GHz grade (release 1.4) come from ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit 956d104, the release 1.4

@@ -10,6 +10,8 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 Release 1.5, which is to add the eight-channel derivative `demapper_8ch` and `demapper_8ch_eco` (two release 1.4 engines of the 1 GHz grade around a new top of 432.97 x 140.99 um; [runs/derivative_8ch.rst](runs/derivative_8ch.rst); the Daisywheel-SDM Specification, section Eight-channel derivative; design review DR45 to DR47), has not been made yet, and release 1.4 below is the signed-off release. In a development build of the files of commit 5c9b378 both derivative configurations gave SIGNOFF PASS in whole sign-off runs and every own check of the derivative passed; the derivative column of the table below comes from that build. The one clean build of 5c9b378 (`make signoff SIGNOFF_FLAGS=--record`, runs/release.rst, Release 1.5) gave SIGNOFF PASS in nine of the ten record runs with the same figures and the same layouts, the eight released configurations' routed layouts byte for byte as in release 1.4, but it failed `demapper_8ch_eco`, whose sign-off reads a source copy that `make signoff` did not make (mended in 09cbb6d), and the fault case `frozen-layouts-fault`, whose folder name commit 4e1b71f had dropped (mended in 1cd8e08). In that build, once the copy was made, `demapper_8ch_eco` passed with `--record` too, and the ten release runs (`signoff run --release`, each with its own `--out`) all gave SIGNOFF PASS. A clean build of the mended commit in one sequence, and the ten release runs from it, are still to come, so the derivative is not signed off as released. CI (`make ci`, 36 steps) passed on a clean clone of 1cd8e08 in 1,481 s, beside that build's runs.
 
+Since then the Interface, the Specification and the Integration notes say what the ports do where they had been wrong or silent (commit d2a6a13: `STATUS.loaded_valid` from the start of a broadcast, the built engine chain lengths, the 255-beat ingress limit, the set-change rate, and the edges of several rules), and the engine's utilization checks hold both grades below 54.5% placed and routed, each with a crowded-engine fault case (commit 7724c58, [runs/utilization_bound.rst](runs/utilization_bound.rst)). Neither touches RTL, constraints or layouts, and `make signoff` has not been run on them. CI (`make ci`, 36 steps) passed on a clean clone of 7724c58 in 1,378 s.
+
 Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is commit 27d8aec, and release 1.3 (commit 6b467e0) the one before it. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
 
 Release 1.4 was built and signed off from one commit: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 956d104 rebuilt every level of both revisions of both grades and gave SIGNOFF PASS in all eight configurations, with the figures in [runs/signoff.csv](runs/signoff.csv), and the eight release runs (`signoff run --release`, each with its own `--out`) from that build passed (runs/release.rst, Release 1.4). Every own check of both grades in the same sequence passed: both grades' lists, the bursty benches on RTL and on the final 1 GHz netlists with their fault cases (the table gate's intent assertion now has one), flat timing (1 GHz: +74.5 ps setup at SS, +7.3 ps hold at FF), the scan flush of every chain, the targets, the hand-off read-back, the ECO targets and the power breakdown, with `make frozen-layouts` finding the nine 900 MHz files as in release 1.0.1. The build's 18 routed DEFs and GDS are the same as those of an earlier record build of release 1.4 (a clone of 85ca858 whose 1 GHz levels were rebuilt twice after sign-off found an ECO slew fault and a memory clock leaf 2 ps over its slew limit, fixed in e8c4ed8 and 7411271), and so are its sign-off figures.
@@ -24,7 +26,7 @@ Every release 1.4 target of the 1 GHz grade is met in the release 1.4 build (`ma
 | engine pin budget, 60% of the period to the top | 667 ps | same | 600 ps | same | 600 ps | specification, Speed grade at 1 GHz |
 | throughput 4.41 LLRs per lane-cycle | 4.504 (54.04 LLRs a cycle) | 4.504 | 4.504 | 4.504 | 4.506 (27.03 LLRs a cycle, six lanes) | bench run workload in the top's whole runs |
 | SLVT at most 35% of cells | engine 0.5%, top 0.6%, all levels 0.5% (707 of 134,500 placed cells) | same cells outside the combiner | engine 1.5%, top 3.0%, all levels 2.0% (2,821 of 142,073 placed cells) | same cells outside the combiner | top 1.3%, all levels 1.4% (1,133 of 80,618 placed cells) | `make check-targets`, `make check-targets-1g` |
-| utilization 54% per partition | 54.3% from the routed DEF | same | 54.33% from the routed DEF with 40 um2 of spares (at most 54.5%) | same cells | engines as released | `make check-targets`, `make check-targets-1g` |
+| utilization 54% per partition, engine held below 54.5% | 54.3% from the routed DEF; placed 52.79% | same | 54.33% from the routed DEF with 40 um2 of spares; placed 53.18% | same cells | engines as released | `make check-targets`, `make check-targets-1g`; placed: the floorplan check in CI (7724c58, [runs/utilization_bound.rst](runs/utilization_bound.rst)) |
 | die area at most 18,000 / 101,000 um2 | engine 17,697 um2 (128.52 x 137.70 um); top 99,419 um2 (705.13 x 140.99 um, 5:1) | same outline | same outlines | same outlines | top 61,046 um2 (432.97 x 140.99 um, 3.1:1; at most 62,000 um2) | sign-off goals, release 1.4 record |
 | plain channels between partitions at most 10 um | 7.56 um | same | 7.56 um | same | none: the engines stand on both sides of the centre | `make check-targets` |
 | static IR drop 3% per rail (1.5% per level) | engine 0.81%; top 0.38% VDD, 0.40% VSS | same | engine 0.27% VDD, 0.25% VSS; top 0.38%, 0.39%; 0.65% per rail at most | same | top 0.44% VDD, 0.37% VSS; 0.72% per rail at most with the engine | whole sign-off runs (1 GHz: release 1.4 record) |
@@ -60,7 +62,7 @@ Open, or noticed and left alone:
 - Sign-off counts the memories' power twice, once from their Liberty models (5.38 mW for each register file, whatever its accesses) and once from the limits' fixed figures, so `power_mw` less `macro_power_mw` is the logic power (11.19 mW in the release 1.3 engine, not the 53.1 mW that the plan first took for it; design review DR38). No check fails on it.
 - The routed path-class readings of release 1.1 timed no wires, because the router's timer takes extracted parasitics only when they are read back as SPEF; that made them up to 48 ps optimistic at the top's ports. `make class-paths-1g` now reads the SPEF back. Its figures are the router's extraction and rank the classes; they are not sign-off figures.
 - The GDS writer stamps the library and each structure with the time of writing, so the frozen-layout check compares GDS with those date fields zeroed and every other byte counted.
-- The 1 GHz engine reads 54.33% with its spares, against the 54.5% bound. Area recovery on paths with slack freed no area, so the reserve was sized to fit; the repair steps move the figure by 10 to 25 um2 from one placement to the next.
+- The 1 GHz engine reads 54.33% with its spares, against the 54.5% bound that both grades' engines are held below. Area recovery on paths with slack freed no area, so the reserve was sized to fit; the repair steps move the figure by 10 to 25 um2 from one placement to the next.
 - In the 1 GHz ECO engine the old cone's last wires stay on their drivers as dead-ended stubs where they reach the held M5; sign-off's routing and DRC checks pass them. Routing the change on M2 and M3 alone, which would have held M4 and V3 too, left rule violations, so seven layers change.
 - The 1 GHz ECO's cut of a tie net's branch left a via stack with 3 nm of M3 on the release 1.3 base, under the minimum area, which sign-off's routing check failed; the ECO's final stage now lengthens such a shape on its track (one patch, 2 nm at each end) and checks the wiring again. The router of the ECO holds every other net, so it reports such a shape but does not mend it ([runs/power_1g.rst](runs/power_1g.rst)).
 - The ECO targets check accepts only the reserve's buffers and inverters outside the lane clusters, for hold; a later fix that takes other reserve cells needs it widened.
@@ -92,7 +94,7 @@ The test command is `make ci`. It runs the reference-model check and its fault c
 | `make idle-bench idle-bench-long idle-bench-netlist-1g` | the bursty side-by-side bench of the 1 GHz idle gating against release 1.3's RTL, short, long, and on the final 1 GHz netlists; `idle-bench-fault`, `idle-intent-fault` (lane gate held open) and `idle-table-intent-fault` (table gate held open) are its fault cases |
 | `make equiv-idle-1g loop-proof-1g` | the 1 GHz patched copy against release 1.3's RTL, differing only at the gate enables of idle/gate_enables.txt, and its loops against the RTL freeze; `equiv-idle-fault-1g` and `loop-proof-fault-1g` are their fault cases |
 | `make layouts-compare COMPARE_BUILD=DIR` | the routed DEFs and GDS of both grades (18 files) against those of another build, GDS with the writer's date fields zeroed; `layouts-compare-fault` is its fault case |
-| `make own-targets-faults own-targets-busy-fault` | the fault cases of the own targets and flat timing, each of which must fail on its bad input; the run holds its folder (scripts/folder_lock.sh) and refuses while another run holds it, and `own-targets-busy-fault` (and `folder-lock-fault` in CI) is that lock's fault case |
+| `make own-targets-faults own-targets-busy-fault own-targets-crowded` | the fault cases of the own targets and flat timing, each of which must fail on its bad input (`own-targets-crowded`: the engine's utilization, on layouts alone); the run holds its folder (scripts/folder_lock.sh) and refuses while another run holds it, and `own-targets-busy-fault` (and `folder-lock-fault` in CI) is that lock's fault case |
 | `make frozen-layouts frozen-layouts-fault` | the 900 MHz routed DEFs and GDS against release 1.0.1's digests, and the check's fault cases |
 | `make spare-mix-1g spare-mix-check-1g` | the 1 GHz ECO's scaling cone mapped onto the spare types, and the table of spares per lane (flow/1g/spare_mix.tsv) rebuilt from it or checked against it; `spare-mix-fault-1g`, `spare-cone-proof-1g` and `spare-cone-proof-fault-1g` are the check's fault case and the proof of the mapped combiner |
 | `make eco-trial-1g` | a trial route of the 1 GHz metal-only ECO on every engine layer, with the count of changed shapes on each layer |
