@@ -315,7 +315,7 @@ The counters are 32 bits wide, wrap, and reset to 0 with the core.
      - 0
      - ``loaded_valid``
      - 0
-     - ``loaded_set`` is current and its codewords need no broadcast: set when the set's broadcast starts, cleared by a core reset and by a write to the set. The lanes hold the whole set once ``broadcast`` is 0
+     - ``loaded_set`` is current and its codewords need no broadcast: set, together with ``loaded_set``, one ``clk`` cycle after ``broadcast`` rises for the set's broadcast, and cleared by a core reset and by a write to the set. The lanes hold the whole set once ``broadcast`` is 0
    * - ``STATUS``
      - 2:1
      - ``loaded_set``

@@ -374,7 +374,7 @@ A broadcast reads both macros in one cycle, so it sends a set in 64 cycles.
 The broadcast writes every lane's table through the ``table_`` port, and all twelve lanes hold the same set.
 
 The ``s_axis_tuser`` of a codeword's first beat selects its set, and the set and its mode (from ``CONTROL``) are latched there for the whole codeword.
-The top keeps the number of the set loaded in the lanes with a valid bit, set when its broadcast starts and cleared by reset and by any write to that set.
+The top keeps the number of the set loaded in the lanes with a valid bit, set one cycle after its broadcast starts and cleared by reset and by any write to that set.
 Only a codeword's first group is checked against the loaded set and its valid bit.
 A codeword whose set is not the loaded, valid one waits until every lane has done its last lookup of the old set, and the broadcast then rewrites every lane's table.
 In each engine, ``table_write`` may rise at the pin from the 9th stall-free cycle after the last group sent to any of its lanes.
