@@ -10,7 +10,7 @@ The routed 900 MHz top level, 705.13 x 140.99 um, with the four engines as place
 
 Release 1.5, which is to add the eight-channel derivative `demapper_8ch` and `demapper_8ch_eco` (two release 1.4 engines of the 1 GHz grade around a new top of 432.97 x 140.99 um; [runs/derivative_8ch.rst](runs/derivative_8ch.rst); the Daisywheel-SDM Specification, section Eight-channel derivative; design review DR45 to DR47), has not been made yet, and release 1.4 below is the signed-off release. In a development build of the files of commit 5c9b378 both derivative configurations gave SIGNOFF PASS in whole sign-off runs and every own check of the derivative passed; the derivative column of the table below comes from that build. The one clean build of 5c9b378 (`make signoff SIGNOFF_FLAGS=--record`, runs/release.rst, Release 1.5) gave SIGNOFF PASS in nine of the ten record runs with the same figures and the same layouts, the eight released configurations' routed layouts byte for byte as in release 1.4, but it failed `demapper_8ch_eco`, whose sign-off reads a source copy that `make signoff` did not make (mended in 09cbb6d), and the fault case `frozen-layouts-fault`, whose folder name commit 4e1b71f had dropped (mended in 1cd8e08). In that build, once the copy was made, `demapper_8ch_eco` passed with `--record` too, and the ten release runs (`signoff run --release`, each with its own `--out`) all gave SIGNOFF PASS. A clean build of the mended commit in one sequence, and the ten release runs from it, are still to come, so the derivative is not signed off as released. CI (`make ci`, 36 steps) passed on a clean clone of 1cd8e08 in 1,481 s, beside that build's runs.
 
-Since then the Interface, the Specification and the Integration notes say what the ports do where they had been wrong or silent (commit d2a6a13 and the commit after b143ab7: `STATUS.loaded_valid` and `loaded_set` set one `clk` cycle after `STATUS.broadcast` rises, the built engine chain lengths, the 255-beat ingress limit, the set-change rate, and the edges of several rules), and the engine's utilization checks hold both grades below 54.5% placed and routed, each with a crowded-engine fault case (commit 7724c58, [runs/utilization_bound.rst](runs/utilization_bound.rst)). Neither touches RTL, constraints or layouts, and `make signoff` has not been run on them. CI (`make ci`, 36 steps) passed on a clean clone of 7724c58 in 1,378 s.
+Since then the Interface, the Specification and the Integration notes say what the ports do where they had been wrong or silent (commits d2a6a13 and b23573a: `STATUS.loaded_valid` and `loaded_set` set one `clk` cycle after `STATUS.broadcast` rises, the built engine chain lengths, the 255-beat ingress limit, the set-change rate, and the edges of several rules), and the engine's utilization checks hold both grades below 54.5% placed and routed, each with a crowded-engine fault case (commit 7724c58, [runs/utilization_bound.rst](runs/utilization_bound.rst)). Neither touches RTL, constraints or layouts, and `make signoff` has not been run on them. CI (`make ci`, 36 steps) passed on clean clones of 7724c58 in 1,378 s and of b23573a in 1,354 s.
 
 Release 1.4 (idle clock gating and a wider `ctrl_clk` window in the 1 GHz grade) is commit 27d8aec, and release 1.3 (commit 6b467e0) the one before it. Its RTL change is a patch of the 1 GHz grade alone, `idle/clock_gating.patch`, applied to copies of the sources (`make sources-1g`), so `rtl/`, the 900 MHz layouts and the 900 MHz ECO copy stay as released ([runs/idle_1g.rst](runs/idle_1g.rst); the Daisywheel-SDM Specification, section Idle clock gating at 1 GHz; design review DR39 to DR44). A lane's clock runs only while the lane holds work, the table memory's clock only for its own lookups, broadcast writes and reset, and the broadcast row and data registers and each egress slot's parts load behind gates of their own. The patched RTL matches release 1.3's at every output in every cycle of the bursty side-by-side bench (`make idle-bench`, `idle-bench-long`, and `idle-bench-netlist-1g` on the final netlists), passes the locked testbench in sign-off, proves equal to release 1.3's RTL with registers paired but at the 105 named gate enables (`make equiv-idle-1g`), and its loops prove equal to the RTL freeze with the new holds-a-cell output as the only difference (`make loop-proof-1g`).
 
